@@ -304,7 +304,7 @@ offset bits  field
 0x10   3:0   OPCODE: 1 page read, 2 page program, 3 block erase; others invalid
 0x10   5:4   CE: chip enable
 0x10   8     IRQ: raise DONE in INT_STATUS when this descriptor completes
-0x10   31:9  zero
+0x10   31:9  zero (bit 15 is DONE in the record)
 0x14   23:0  ROW: NAND row address
 0x18         reserved, ignored
 ====== ===== =================================================================
@@ -319,9 +319,10 @@ offset 0x10 of the descriptor, as one AXI beat with every strobe set.
 ====== ===== =================================================================
 offset bits  field
 ====== ===== =================================================================
-0x10   0     DONE, always 1
+0x10   3:0   zero, so the record never reads as a runnable descriptor
 0x10   7:4   CODE: 0 OK, 1 NAND FAIL, 2 CRC error, 3 uncorrectable, 4 data write
              error, 5 data read error, 6 aborted, 7 invalid opcode
+0x10   15    DONE, always 1
 0x10   31:16 SEQ: count of records of this channel before this one, modulo 2^16
 0x14   7:0   CRC_MASK: codewords whose CRC did not match (page read)
 0x14   15:8  UNCORR_MASK: codewords that the codec could not correct (page read)

@@ -1,0 +1,556 @@
+Jihlava-NFC plan
+================
+
+Jihlava-NFC is the four-channel NAND flash DMA sequencer of the client PCIe SSD
+controller. Firmware links 32-byte descriptors in host memory, and the block
+fetches them over a 128-bit AXI4 master, runs each one as NV-DDR3 command,
+address and data words on the 64-bit PHY word port of its channel, and moves
+page data between host memory and the PHYs through per-channel ping-pong
+buffers and one shared sector framer. The framer exchanges codewords with the
+neighboring LDPC codec. Configuration is an AHB-Lite slave on the fabric clock.
+
+We build it in ASAP7 as one flat block at a 1.0 GHz core clock, with about
+50,000 placed cells and 12 SRAM macros. There are no hardened partitions,
+because the eight-way buffer select and the crossing skew between clk_core and
+the divided clocks tie all units to one tree and to the center of the die.
+
+Everything seen at the ports and registers is in the Jihlava-NFC interface, and
+the unit boundaries are in the Jihlava-NFC units. This note gives the floorplan,
+the clocking and the budgets behind them. Unless a figure is marked otherwise it
+is printed by ``python3 model/budgets.py`` (with ``FLOW_HOME`` set, since the
+macro sizes are read from the kit's LEF). Figures that only a run can give are
+marked "to be measured" with the run that will give them.
+
+Data flow
+---------
+
+A page program moves host data through the framer before it reaches a buffer.
+
+#. The scatter-gather unit (clk_h) reads host data over AXI, aligns bytes from
+   any host address into a contiguous codeword stream and pushes 128-bit words
+   into the host-to-core FIFO.
+#. The framer transmit lane (clk_core) takes 64-bit beats from that FIFO,
+   computes CRC-32 over the user data, appends it and streams the codeword to
+   the codec.
+#. The codec returns the encoded codeword. The framer receive lane applies the
+   randomizer and writes the 256 beats into the channel's reserved page buffer.
+#. The cycle generator (clk_q) drains the full buffer to its PHY as DIN words,
+   while the framer fills the other buffer.
+
+A page read runs the other way. The cycle generator writes PHY words into a
+free buffer, the transmit lane reads the full buffer through the eight-way
+select, removes the randomizer and streams the codeword to the codec, and the
+receive lane checks CRC-32 on the corrected codeword and pushes user data into
+the core-to-host FIFO for the scatter-gather unit to write to host memory.
+
+The codeword format, the codec's beat counts and the randomizer are fixed in
+the Jihlava-NFC interface, section Codeword format. The rules that keep the
+shared resources free of deadlock are in the Jihlava-NFC interface, section
+Ordering on the AXI port, and in the Jihlava-NFC units, section Cycle generator
+to page buffer. In short they are these.
+
+* Buffers are reserved strictly in job order, as soon as one is free, and a
+  program job gets its buffer before the framer sees it.
+* Host reads are issued in lane order ahead of the lane, and their R beats may
+  wait in the fabric until the host-to-core FIFO takes them.
+* A read codeword's write addresses are issued when the framer schedules it,
+  and the fabric takes W beats without waiting on our R channel.
+
+Units and cells
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 48 14
+
+   * - unit
+     - clock
+     - function
+     - planned cells
+   * - ``clock_reset``
+     - all
+     - divider, scan clock muxes, reset synchronizers, clock gates
+     - 300
+   * - ``ahb_regs``
+     - clk_h
+     - register file, doorbells, interrupt status and mask, timing per channel
+     - 4,000
+   * - ``descriptor_engine``
+     - clk_h
+     - fetch contexts, cache control, decode into operations, completion writer
+     - 7,000
+   * - ``descriptor_cache`` x4
+     - clk_h
+     - wrapper of one fakeram7_64x256, write assembly of two AXI beats
+     - 800
+   * - ``axi_master``
+     - clk_h
+     - arbitration of the four request kinds, outstanding tracking, drain
+     - 3,000
+   * - ``scatter_gather``
+     - clk_h
+     - byte alignment and strobes in both directions
+     - 5,000
+   * - ``host_fifo`` x2
+     - clk_h, clk_core
+     - 128-bit to 64-bit and back
+     - 2,000
+   * - ``operation_queue`` x4
+     - clk_h in, clk_q out
+     - OPQ_DEPTH entries of about 96 bits
+     - 7,700
+   * - ``cycle_generator`` x4
+     - clk_q
+     - NV-DDR3 word sequencing, timing counters, status polling
+     - 10,000
+   * - ``page_buffer`` x4
+     - clk_core
+     - wrapper of two fakeram_256x64, ping-pong ownership, port select
+     - 3,000
+   * - ``sector_framer``
+     - clk_core
+     - scheduler, eight-way select, randomizer and CRC-32 on each lane
+     - 8,000
+
+Rows marked x4 or x2 give the total of all instances. The plan totals 50,800
+cells after synthesis at OPQ_DEPTH 8. These are estimates until the first
+synthesis run gives cells by unit.
+
+Placement adds port buffers, hold buffers and the clock tree. Hold buffers are
+budgeted on the macro inputs (address, write data, chip enable and write enable)
+because the fakeram macros need 50 ps of hold at FF.
+
+============================== ================ =====================================
+item                           inputs           cells
+============================== ================ =====================================
+descriptor caches, 2 to 5 each 1,056            2,112 to 5,280
+page buffers, 0 to 2 each      592              0 to 1,184
+port buffers                   1,321 ports      1,321
+clock tree                                      to be measured (first clock tree run)
+total before the tree                           3,433 to 7,785
+============================== ================ =====================================
+
+The caches get the larger allowance because they are clocked with the clk_h
+flops (see Clocks). The page buffers' clock pins are tapped up to 30 ps early,
+which covers half of the 50 ps hold and 10 ps of uncertainty, so most of their
+inputs need no buffer.
+
+OPQ_DEPTH moves the count by about 1,000 cells per entry (384 bits across the
+four channels). The first synthesis and placement runs set it within 4 to 16 to
+come nearest 50,000 placed cells, and the placed growth is reported separately.
+
+===== =========== =====================================
+depth synthesized placed, before the tree
+===== =========== =====================================
+4     46,800      50,233 to 54,585
+8     50,800      54,233 to 58,585
+12    54,800      58,233 to 62,585
+16    58,800      62,233 to 66,585
+===== =========== =====================================
+
+On these estimates depth 4 comes nearest. The depth does not limit throughput,
+because a channel only needs the operation on the NAND bus and the jobs of the
+next one to keep its buffers busy.
+
+Clocks
+------
+
+============ =============================== ========= =============================
+clock        source                          frequency relation
+============ =============================== ========= =============================
+clk_core     chip tree, block port           1.0 GHz   root
+clk_h        divide by 2 in the block        500 MHz   synchronous, edge-aligned
+clk_q        divide by 4 in the block        250 MHz   synchronous, edge-aligned
+scan_clk     chip test port                  100 MHz   shift only, bypasses dividers
+============ =============================== ========= =============================
+
+Descriptor and AXI logic run on clk_h, cycle generators and PHY ports on clk_q,
+and buffers, framer and codec ports on clk_core. The fabric divides the same
+root by 2 and the PHYs by 4. The divider alignment pulse and the phase rule are
+in the Jihlava-NFC interface, section Divider alignment.
+
+All transfers between clk_core, clk_h and clk_q are timed as synchronous paths
+at one period of the faster clock (1 ns with clk_core, 2 ns between clk_h and
+clk_q). There are no clock groups, false paths or multicycle paths among them.
+Each planned crossing starts and ends on a register, and the crossing FIFO
+keeps binary pointers for that reason.
+
+The clock root sits just inside the clock pins at the middle of the south edge.
+It holds clk_core's scan mux and the divider, which is fed from an early branch
+of clk_core, so clk_h and clk_q leave divider flops and each passes its own scan
+mux. In shift mode all trees run from scan_clk.
+
+Insertion and crossing skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is measured at SS from the clk_core port, as the mean of early and
+late arrival. The limits are 300 to 350 ps for clk_core and 360 to 420 ps for
+the divided clocks, with 80 ps of skew within each clock and between clk_core
+and each divided clock at the crossing flops. We aim inside the windows.
+
+===================================== ============== =========================
+item                                  ps             note
+===================================== ============== =========================
+clk_core flops, aim                   335 to 345     window 300 to 350
+clk_h and clk_q flops, aim            365 to 385     window 360 to 420
+nominal crossing skew                 20 to 50       30 to 60 left of the 80
+divided fixed delay (LVT, RVT)        190, 250       root mux, divider, scan mux
+divided tree after the fixed delay    175 to 195     window allows up to 230
+page buffer clock pins                305 to 345     at most 30 ps early
+descriptor cache clock pins           365 to 385     with the clk_h flops
+===================================== ============== =========================
+
+The 30 to 60 ps left of the crossing limit is the room for each tree's own
+spread and OCV. Because the fixed delay of the divided trees is 60 ps longer in
+RVT, the divider, the scan muxes and the divided tree buffers use LVT or SLVT
+cells named in the tree builder's buffer list. clk_core's tree is padded at its
+root to land in its window.
+
+The SRAM taps follow the second review (the Jihlava-NFC design review, R2-6).
+
+* Page buffer clock pins are tapped at most 30 ps ahead of the clk_core flops.
+  With the flops at 335 ps or later the pins stay at 305 ps or later, inside
+  the clk_core window. The 40 ps tap of the first plan put them at 295 ps.
+* Descriptor cache clock pins are clocked with the clk_h flops and get no early
+  tap. A 40 ps tap would have put them at 325 to 345 ps, below 360. Their hold
+  is met by buffers on the inputs, budgeted in Units and cells.
+* A page buffer pin can sit up to 80 ps from a clk_q flop (305 against 385), so
+  no path may run between a page buffer macro and a divided-clock register.
+  The crossing FIFOs of the page buffer hold clk_core registers on the macro
+  side.
+
+Distances from the clock root give a first check of the windows. The rate
+below is taken from the DR-11 case (490 ps at 331 um in LVT, less the 190 ps
+of fixed delay), so these are estimates until the first clock tree run.
+
+==================================== ========= ================
+sink                                 distance  estimated insertion
+==================================== ========= ================
+outer cache, clock pin at north end  235 um    403 ps
+outer cache, clock pin at south end  188 um    361 ps
+clk_q sink at a south corner         144 um    321 ps
+outer page buffer clock pin          158 um    197 ps
+codec port registers                 201 um    236 ps
+==================================== ========= ================
+
+The caches are the farthest divided sinks, and with the clock pin at the north
+end they would land above the 385 ps aim. The macros are therefore placed with
+their clock pins at the south end (see Floorplan). The clk_core sinks land near
+240 ps before padding, so the root pad is about 100 ps. clk_q sinks land early
+and are padded by the tree builder.
+
+Insertion and skew per clock and at the crossings are to be measured (first
+clock tree run, by the project's insertion and skew report).
+
+Resets
+------
+
+Each reset input is asynchronous at the port and passes through a
+``reset_sync`` wrapper in its own domain. The wrapper's two flops clear
+asynchronously and release synchronously, and a plain flop after them makes
+assertion synchronous as well, so all flops of a domain see their reset rise
+and fall at the same edge. Other domains read only that registered output.
+All other flops have a synchronous reset or none, because ASAP7's scan flops
+have no asynchronous reset. A clock gate is held open while its domain's reset
+is active. Behavior, minimum length and start-up order are in the Jihlava-NFC
+interface, section Resets.
+
+Fixed paths
+-----------
+
+Two paths are fixed by the architecture and are one core cycle each. The buffer
+read runs from a page buffer's output through the eight-way select into the
+framer register. The budget at SS is an estimate, because the fakeram views are
+typical only.
+
+===================================== =============
+item                                  ps
+===================================== =============
+macro clock-to-output, 218 plus 10%   240
+wire, up to 110 um                    100
+eight-way AND-OR select, 3 levels     100 to 140
+flop setup                            50
+setup uncertainty                     30
+skew allowance                        30
+total                                 550 to 590
+slack of the 1,000 ps period          410 to 450
+===================================== =============
+
+The early tap of the page buffers (up to 30 ps) adds to that slack and is not
+counted.
+
+The CRC-32 state loop takes 64 bits per cycle. Each next-state bit depends on
+up to 19 state bits and 34 data bits, 52 inputs at most together, which is six
+levels of XOR2. If the data term is computed from the registered beat a cycle
+ahead, the loop is 20 inputs and five levels. Both fit easily in the 940 ps
+left after uncertainty and skew. The randomizer's xorshift64 step has at most 8
+inputs per bit (three levels). No other path may need more than one stage of
+logic beyond a register at a port or a macro pin.
+
+Port budgets
+------------
+
+Each port is registered at the block boundary and each ready input lands on
+a skid buffer. Port delays count from the mean clock arrival at the port
+registers, and the setup uncertainty is 3% of the period. What is left is the
+path from the pin to its register, or from the register to the pin.
+
+=========================== ======= ============= =========== ============
+interface                   period  in and out    uncertainty left inside
+=========================== ======= ============= =========== ============
+codec (clk_core)            1,000   400           30          570
+clk_div_sync (clk_core)     1,000   400           30          570
+AXI and AHB (clk_h)         2,000   1,000         60          940
+PHY (clk_q)                 4,000   1,600         120         2,280
+scan (scan_clk, shift)      10,000  4,000         300         5,700
+=========================== ======= ============= =========== ============
+
+All figures are in ps. The codec ports are the tightest, so their registers sit
+at the east edge next to the pins. Minimum delays are 0, so each port path
+needs its hold of 10 ps plus its register's offset from the mean. Port slack is
+to be measured (first routed run).
+
+Throughput
+----------
+
+================================= ================= =============================
+item                              rate              note
+================================= ================= =============================
+framer lane                       8.0 GB/s          16 KiB page in 2,048 cycles
+PHY word port                     2.0 GB/s          one word per clk_q
+NV-DDR3 at 1,600 MT/s             1.6 GB/s          4 words in 5 clk_q cycles
+four channels                     6.4 GB/s          80% of a lane
+AXI data channels                 8.0 GB/s          each way
+================================= ================= =============================
+
+The 8.0 GB/s is the rate of one lane. One channel alone is bound by its PHY.
+At one word per clk_q a page takes 8,192 core cycles plus one codeword, so no
+one-channel run is held to 2,048 cycles. The lane-rate run preloads all eight
+buffers with reads and checks 2,048 beats in 2,048 consecutive core cycles.
+
+At the NV-DDR3 pace a codeword takes 1,280 core cycles on the PHY, so a channel
+must have its other buffer ready within 1,280 cycles of freeing one. With ``j``
+codewords ahead of it on the lane, the deadline works out as below (M is the
+time from the buffer reservation to the first R beat, L the codec latency, both
+in core cycles).
+
+================= ====================== ===========================
+codewords ahead   read buffer free after program buffer full after
+================= ====================== ===========================
+0                 256                    M + L + 481
+1                 512                    M + L + 737
+2                 768                    M + L + 993
+3                 1,024                  M + L + 1,249
+================= ====================== ===========================
+
+Reads meet the deadline in all four cases, with 256 cycles to spare. A program
+meets it while M + L stays within 799, 543, 287 or 31 cycles for 0 to 3
+codewords ahead. In the bench M is at least the 100 cycles of host memory, so
+the case of three ahead (all four channels asking at once) misses it. That case
+arises when the channels start together. The lane then takes their codewords
+one at a time and leaves them staggered, so in steady traffic a refill seldom
+finds more than one codeword ahead. The paced run (+test=paced) checks that no
+PHY port waits for the block in steady traffic, and the bench's codec latency
+is to be kept within the one-ahead bound.
+
+The sustained workload (+test=workload) runs all four channels with back-to-back
+page programs and reads, mixed half and half, and prints
+``FIGURE throughput_mbps N``, which must reach 6,400. The figure is to be
+measured (+test=workload).
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edges north and south, sized for 53% starting
+utilization (standard cells after synthesis with scan flops, plus macros, over
+the core).
+
+================================= ==========================================
+item                              value
+================================= ==========================================
+fakeram_256x64                    16.72 x 42.00 um, 8 of them, 5,618 um2
+fakeram7_64x256                   33.25 x 46.80 um, 4 of them, 6,224 um2
+macros                            11,842 um2
+cells, plan estimate              7,200 um2
+core at 53%                       35,929 um2
+core on the row and site grid     268.38 x 134.19 um (497 rows, 4,970 sites)
+utilization on that core          52.9%
+macro share of the core           32.9%
+================================= ==========================================
+
+The cell area is the plan's estimate and is to be measured (first synthesis
+run). The outline joins the limits at RTL freeze.
+
+============================ =================================================
+region                       contents
+============================ =================================================
+south band                   cycle generator and operation queue of channels
+                             0 to 3, west to east, each under its PHY pins
+middle band                  the eight page buffers in PHY order in one row,
+                             with the framer in the center
+east edge, middle            codec port registers
+north band                   two descriptor caches at each end, flush with
+                             the north edge, with the AHB register file, AXI
+                             master, scatter-gather unit, host FIFOs and
+                             descriptor engine between them
+south edge, middle           clock pins, with the clock root and divider
+                             just inside
+west edge                    resets, divider alignment and scan pins
+============================ =================================================
+
+Buffer row
+~~~~~~~~~~
+
+The host data (128 bits from the north) and the PHY data (256 bits from the
+south) converge on the buffer row. The eight buffers take 133.8 um of the
+268.4 um width. Each channel's pair is mirrored so that the pin edges face a
+shared channel.
+
+* The framer's 1,134 um2 of cells at 60% in the 42 um row height is about 45 um
+  wide, at the center of the row.
+* With 10 um pin channels and 5 um between pairs, the outer pin channel is
+  93 um from the center, and the farthest data pin about 114 um from the
+  select. That is 4 um beyond the wire allowance of the buffer read, a few ps
+  against 410 ps of slack.
+* The row lies at 43.4 to 85.4 um, 2 um below the caches. The south band under
+  it is 41.4 um deep and holds 2,509 um2 of cells (23%), so the PHY port
+  registers and cycle generators have room next to their pins.
+
+The macros block M1 to M4 only, so M5 to M7 cross the buffer row.
+
+Descriptor caches and macro orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two caches at each end take 66.5 um of the north edge and leave 135.4 um
+between them. That band is 6,149 um2 and holds the 3,090 um2 of clk_h cells
+(50%). The caches are 46.8 um deep, which sets the depth of the north band.
+
+The fakeram pins are on the macro's west edge in R0, with the clock pin at the
+north end. A macro is placed R180 where its pins must face east and MX
+where they must face west, so that its pins face its channel or the center of
+the die and its clock pin is at its south end, nearer the clock root. Halos and
+channel widths are set in the floorplan script, which places macros and pins by
+query from these rules.
+
+Pins
+~~~~
+
+================================ ===== ========= =========
+edge                             pins  length    pitch
+================================ ===== ========= =========
+north (AXI, AHB, irq)            571   268.4 um  0.47 um
+south (four PHY ports, clocks)   590   268.4 um  0.45 um
+east (codec)                     137   134.2 um  0.98 um
+west (resets, alignment, scan)   38    134.2 um  3.53 um
+================================ ===== ========= =========
+
+Each PHY port has 147 pins over the 67.1 um of its slice (0.46 um), in PHY
+order west to east, with the clock pins between the channel 1 and channel 2
+ports. Routing uses M2 to M7.
+
+Power
+-----
+
+M1 and M2 carry the rails, M5 and M6 the stock straps, and M8 and M9 a mesh of
+wide straps. M7 is a signal layer and holds only the via landings between M6
+and M8. IR drop is judged at SS with the workload's activity plus the macro
+estimates, and must stay within 2% on each rail.
+
+=============================== ========= ========== ========
+item                            power     density    current
+=============================== ========= ========== ========
+block estimate                  100 mW    2.8 W/mm2  159 mA
+macros                          40 mW
+buffer row                      32 mW     5.7 W/mm2  50.8 mA
+=============================== ========= ========== ========
+
+The macros are taken at 4 mW per page buffer and 2 mW per cache. The limit is
+12.6 mV per rail (2% of 0.63 V). The buffer row draws twice the block's
+average density, so the mesh is sized for the row.
+
+* M6 and M8 both run horizontally, so each M8 strap lies over an M6 strap and
+  joins it by stacked vias through M7. The M8 pitch is a multiple of the M6
+  pitch and at most 17 um, which with the stock 5.4 um M6 pitch gives 16.2 um.
+* Over the row each M8 strap collects about 146 uA per um of its length.
+* The M9 straps carry the feed points, which follow the chip's bump pattern
+  (the Jihlava-NFC integration notes, Supply).
+
+We check the grid with OpenROAD's static analysis on the placed database
+before the first routed run. The drop is to be measured (first placement run,
+then sign-off on the first routed run). The macro powers are estimates.
+
+Scan and test
+-------------
+
+Every functional flop becomes a scan flop. The reset synchronizer flops and
+the divider flops are left out. There are 16 chains, each inside one clock
+domain, so no chain needs a lockup latch. The chains are shared out by domain
+flop count, each further chain going to the domain whose chains are longest.
+Until the first synthesis gives flop counts, the planned cells stand in for
+them (host FIFOs split evenly, operation queues counted in clk_h, where their
+storage is written).
+
+=========== ====== ========= =======
+OPQ_DEPTH   clk_h  clk_core  clk_q
+=========== ====== ========= =======
+4           8      4         4
+8           9      4         3
+16          10     3         3
+=========== ====== ========= =======
+
+Chain lengths are to be measured (first synthesis run, after scan insertion).
+In shift mode scan_mode and scan_en are high and all trees run from scan_clk
+at 100 MHz. Clock gates are coarse (one per channel in the cycle generators,
+one per channel of descriptor logic and one per framer lane), with their test
+enable on scan_en.
+
+Verification
+------------
+
+The specification and the Python reference model in ``model/`` come first. The
+model gives, from the Jihlava-NFC interface alone, CRC-32, the randomizer, the
+codeword format, descriptor and completion record images, the NAND page image
+of a program, the host bytes of a read, the PHY word sequences and the AXI
+burst split. Its tests run with ``python3 -m pytest tests/test_model.py``. The
+descriptor protocol is model-checked in Murphi before the descriptor engine's
+RTL is written.
+
+The self-checking top-level testbench is written from the specification by
+another author than the RTL's, with models of host memory, firmware on AHB,
+the codec and four PHYs.
+
+===================== ===========================================================
+run                   checks
+===================== ===========================================================
++test=workload        sustained mixed traffic, ``FIGURE throughput_mbps``, power
+                      activity
++test=lane_rate       2,048 beats in 2,048 consecutive core cycles
++test=paced           no PHY port waits at the NV-DDR3 pace
++test=directed        each operation alone, completion delay of page reads
++test=errors          CRC mismatch, uncorrectable codeword, AXI error responses
++test=divider         alignment pulse from every phase and on aligned dividers
++test=reset_h         rst_h_n alone, mid-traffic and at its minimum length
++test=reset_core      rst_core_n alone
++test=reset_q         rst_q_n alone
++test=reset_all       all three together, from a random start state
++test=ordering        buffer and AXI ordering with the codec stalling
++test=protocol        descriptor protocol, doorbells, CONTROL.HOLD
+===================== ===========================================================
+
+Each finding of the design review names the run that covers it (the Jihlava-NFC
+design review).
+
+Figures to be measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================================= =================================
+figure                                        run
+============================================= =================================
+cells by unit, flop counts, cell area          first synthesis
+placed cells, hold buffers, utilization        first placement
+static IR drop on the placed grid              first placement
+insertion and skew per clock and at crossings  first clock tree
+setup and hold slack per pair of clocks        first routed run
+port slack and port register skew              first routed run
+throughput                                     +test=workload
+============================================= =================================
