@@ -43,7 +43,7 @@ package nfc_pkg;
     logic [63:0] host;                  // user data address of this codeword
     logic [23:0] row;
     logic [2:0] cw;
-    logic program;                      // 1 host to NAND, 0 NAND to host
+    logic to_nand;                      // 1 page program (host to NAND), 0 page read
     logic [TAG_W-1:0] tag;
   } cw_job_t;
 
