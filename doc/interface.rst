@@ -350,13 +350,22 @@ descriptor i.
    of descriptor i + 1 from the copy of descriptor i that it fetched, except
    when that fetch was issued before the doorbell that made i + 1 available. It
    then fetches the first 16 bytes of descriptor i again and takes NEXT from that
-   second copy, which firmware has linked by then.
+   second copy, which firmware has linked by then. Whether descriptor i + 1 was
+   available is decided from AVAIL as it was no later than the cycle in which
+   the fetch of descriptor i is accepted on AR, so a doorbell counted after that
+   cycle always leads to the second fetch. The second copy updates only the
+   fetch address, never the cached descriptor.
 4. The channel runs the descriptors of its list one after another in list order,
    with up to OPQ_DEPTH operations queued behind the one on the NAND bus.
 5. Each descriptor ends with its completion record. Records of one channel are
-   written in list order, except for the error record of case 6. Firmware owns a
-   descriptor again once it reads DONE in its record, and must clear offset 0x10
-   when it reuses one (writing a new OPCODE does that).
+   written in list order. The error record of case 6 follows the first record
+   of its descriptor and comes before the record of every later descriptor of
+   the channel, because a record is issued only after every data write of the
+   earlier descriptors of its channel has had its response. Firmware owns a
+   descriptor again once it has read DONE in its record and in the record of
+   the descriptor after it. Until then the block may still read the
+   descriptor's NEXT, so firmware writes nothing in the last descriptor of the
+   list except the link to a new one.
 6. If a data write of a page read that already has its record returns SLVERR or
    DECERR, the channel writes a second record for the same descriptor with CODE 4
    and halts.
@@ -364,12 +373,15 @@ descriptor i.
 A page read's record is written after all the data writes of the page, on the
 same write ID, and its write address is issued at most 5 clk_h cycles after the
 codec's last beat of the page's last codeword has been taken, when the write
-address channel is free. With CONTROL.HOLD set, the record waits instead until
+address channel is free and no data write of an earlier descriptor of the
+channel still waits for its response. Under HOLD, or when a data write error
+arrives before the record is issued, the one record carries CODE 4. With CONTROL.HOLD set, the record waits instead until
 every data write of the page has had its response. A page program or block
 erase completes after its status word. A CODE other than 0 halts the channel.
 
 A halted channel fetches and starts no new descriptor. Operations already queued
-still run and write their records. Firmware restarts it by clearing ENABLE,
+still run and write their records. A descriptor whose fetch is in flight when
+the channel halts is not started and gets no record. Firmware restarts it by clearing ENABLE,
 waiting for STATUS.ACTIVE to fall, writing HEAD and setting ENABLE.
 
 Ordering on the AXI port
@@ -382,10 +394,16 @@ Ordering on the AXI port
   the block drops bytes outside the page.
 * The block issues the data bursts of the codewords in the order in which the
   framer takes them, and may issue the read addresses of a codeword ahead of
-  that codeword, up to the space of its host-to-core FIFO.
+  that codeword, and holds R beats back with rready low while its
+  host-to-core FIFO is full.
 * The block takes R beats of any ID in any order and B responses in order.
 * The block never waits for an R beat before it offers a W beat, nor for a
   write response before it offers a read address, apart from CONTROL.HOLD.
+* With CONTROL.HOLD clear, a record is visible after its page data only if the
+  fabric makes writes of one ID to one slave visible in issue order. With HOLD
+  set, and for ACTIVE after a halt, the block relies on a write response being
+  given only once the write is visible to every reader of host memory. The block
+  has no AWCACHE output, and its writes must be treated as non-bufferable.
 
 Registers
 ---------
@@ -418,8 +436,8 @@ address   name         type fields
 * HEAD_LO and HEAD_HI ignore writes while ENABLE is 1.
 * A DOORBELL write while ENABLE is 0 is ignored. AVAIL is held below 2^16, and a
   doorbell that would pass that limit is ignored.
-* ACTIVE is 1 while ENABLE is 1 or any descriptor of the channel is still in
-  flight.
+* ACTIVE is 1 while ENABLE is 1, while any descriptor of the channel is in
+  flight, and while any write of the channel waits for its response.
 * INT_STATUS.DONE is set by every record whose descriptor has IRQ set, and
   ERROR by every record with CODE other than 0. irq[c] is high while
   INT_STATUS & INT_ENABLE of channel c is not zero.
