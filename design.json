@@ -1,0 +1,82 @@
+{
+  "top": "jihlava_nfc",
+  "files": [
+    "rtl/nfc_pkg.sv",
+    "rtl/crossing_fifo.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_divider.sv",
+    "rtl/clock_reset.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/axi_master.sv",
+    "rtl/scatter_gather.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/descriptor_cache.sv",
+    "rtl/descriptor_engine.sv",
+    "rtl/host_fifo.sv",
+    "rtl/crc32_64.sv",
+    "rtl/randomizer.sv",
+    "rtl/framer_tx.sv",
+    "rtl/framer_rx.sv",
+    "rtl/sector_framer.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/page_buffer.sv",
+    "rtl/operation_queue.sv",
+    "rtl/cycle_generator.sv",
+    "rtl/jihlava_nfc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_h_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_q_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/jihlava/__init__.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jihlava_nfc_func.sdc",
+      "constraints/jihlava_nfc_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
