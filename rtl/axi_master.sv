@@ -599,15 +599,25 @@ module axi_master
   end
 
   always_ff @(posedge clk) begin
+    if (reset_all_h) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_port_free) begin
+      if (!w_skid_free) begin
+        m_axi_wlast <= w_skid_last;
+      end else if (w_in_fire) begin
+        m_axi_wlast <= w_in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (w_port_free) begin
       if (!w_skid_free) begin
         m_axi_wdata <= w_skid_data;
         m_axi_wstrb <= w_skid_strobe;
-        m_axi_wlast <= w_skid_last;
       end else if (w_in_fire) begin
         m_axi_wdata <= w_in_data;
         m_axi_wstrb <= w_in_strobe;
-        m_axi_wlast <= w_in_last;
       end
     end else if (w_in_fire) begin
       w_skid_data <= w_in_data;

@@ -222,8 +222,17 @@ module framer_tx (
   end
 
   always_ff @(posedge clk) begin
+    if (drop) begin
+      codec_last <= 1'b0;
+    end else if (!codec_valid || codec_ready) begin
+      codec_last <= spare_valid ? spare.last : fifo_out.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!codec_valid || codec_ready) begin
-      {codec_mode, codec_last, codec_data} <= spare_valid ? spare : fifo_out;
+      codec_mode <= spare_valid ? spare.mode : fifo_out.mode;
+      codec_data <= spare_valid ? spare.data : fifo_out.data;
     end
     if (codec_valid && !codec_ready && fifo_pop) begin
       spare <= fifo_out;
