@@ -2,7 +2,7 @@
 module jihlava_nfc
   import nfc_pkg::*;
 #(
-  parameter int OPQ_DEPTH = 8
+  parameter int OPQ_DEPTH = 4           // 4 to 16; 4 comes nearest the planned cell count
 ) (
   // CLOCKS, RESETS, TEST
   input  logic          clk_core,
