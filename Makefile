@@ -1,0 +1,144 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN := jihlava_nfc
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/base
+STAMPS := $(WORK_HOME)/stamps
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=8
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+# STAGE INPUTS
+HOOKS := flow/hooks
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc flow/config.mk
+FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/checks.tcl \
+  $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
+PLACE_INPUTS := flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
+CTS_INPUTS := $(HOOKS)/post_cts.tcl
+ROUTE_INPUTS :=
+FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
+
+.PHONY: all synth floorplan place cts route final views signoff ci model ir-estimate clean FORCE
+all: final
+
+# A stage runs again only when the hash of its inputs changes. The hash file is
+# rewritten only then, so its date follows the content.
+$(STAMPS)/%.inputs: FORCE
+	@mkdir -p "$$(readlink -m build)/flow/stamps"
+	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(ORFS_SETTINGS) $(DONT_USE_CELLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+
+# STAGES
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	rm -f $@
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+# ORFS sizes a first outline and swaps in the scan flops. floorplan.py then
+# sets the die, the macros and the pin regions on that database, ahead of the
+# macro checks, taps and grid. The pins are placed in their regions during
+# placement, once the grid exists.
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.inputs
+	rm -f $@
+	$(ORFS) do-2_1_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_1_floorplan_py
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
+	rm -f $@
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	touch $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
+	rm -f $@
+	$(ORFS) do-cts
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
+	rm -f $@
+	$(ORFS) do-route
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
+	rm -f $@
+	$(ORFS) do-final
+	touch $@
+
+# Timing views are written one corner a session, since with both corners
+# loaded the fast view takes the slow clock-to-output.
+views: $(STAMPS)/views.done
+$(STAMPS)/views.done: $(STAMPS)/final.done
+	rm -f $@
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(WORK_HOME)/views
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/$(DESIGN).lef \
+	  $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(WORK_HOME)/views/
+	cp constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc $(WORK_HOME)/views/
+	touch $@
+
+# Sign-off, then the project's own checks. Every check runs, and the target
+# fails if any of them failed.
+MACRO_MODEL := tb/models/fakeram7_64x256.sv
+
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
+	  --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || status=1; \
+	python3 scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --model $(MACRO_MODEL) \
+	  --work $(WORK_HOME)/four_state || status=1; \
+	python3 scripts/clock_report.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --sdc func=constraints/jihlava_nfc_func.sdc --sdc shift=constraints/jihlava_nfc_shift.sdc \
+	  --work $(WORK_HOME)/clock_report || status=1; \
+	python3 scripts/vt_share.py --start $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
+	  --work $(WORK_HOME)/vt_share || status=1; \
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Landing checks: the design and bench checks, the flow through placement
+# with its own stops, the early sign-off on the placed database and the
+# floorplan targets.
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb
+	python3 -m pytest -q tests
+
+model:
+	@if [ -f model/murphi/model.mk ]; then \
+	  $(MAKE) -f model/murphi/model.mk model; \
+	elif [ -x model/murphi/run.sh ]; then \
+	  model/murphi/run.sh; \
+	else \
+	  echo "model: neither model/murphi/model.mk nor model/murphi/run.sh exists" >&2; exit 1; \
+	fi
+
+ir-estimate: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir_estimate
+
+clean:
+	rm -rf $(WORK_HOME)
