@@ -18,6 +18,7 @@ create_generated_clock -name clk_q -source [get_ports clk_core] -divide_by 4 \
 set_clock_uncertainty -setup 120 [get_clocks clk_q]
 set_clock_uncertainty -hold 10 [get_clocks clk_q]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

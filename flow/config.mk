@@ -42,16 +42,16 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # FLOORPLAN
-# The die is sized and the macros and pins are placed by floorplan.py, which
-# the Makefile runs after this first step. The starting outline here is only
-# large enough to hold the netlist.
+# The die, the macros and the pin regions are set by floorplan.py, which the
+# Makefile runs after this first step. The outline here only has to hold the
+# netlist while the scan flops are swapped in.
 export CORE_UTILIZATION = 30
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_macro_place.tcl
-export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_X = 1.08      # the macro keep-out of floorplan.py
 export MACRO_ROWS_HALO_Y = 1.08
 
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -62,6 +62,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_place.tcl
+# Hold is repaired with 20 ps to spare, about what the flow's slack and
+# sign-off's differ by with both corners loaded.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

@@ -124,7 +124,7 @@ caches.sort(key=lambda inst: inst.getName())
 for pair in buffers.values():
     pair.sort(key=lambda inst: inst.getName())
 if sorted(buffers) != [0, 1, 2, 3] or any(len(pair) != 2 for pair in buffers.values()) or len(caches) != 4:
-    fail(f"expected two page buffers on each of channels 0 to 3 and 4 descriptor caches")
+    fail("expected two page buffers on each of channels 0 to 3 and 4 descriptor caches")
 
 
 def place(inst, x, y, orientation):

@@ -9,13 +9,16 @@ set clocks {clk_core clk_h clk_q}
 set block [ord::get_db_block]
 set cells 0
 set cell_area 0
+set tap_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
   }
@@ -23,9 +26,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set summary [open $reports/3_place_summary.rpt w]
-puts $summary [format "placed cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2" \
-  $cells $cell_area $macro_area $core_area]
-puts $summary [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "placed cells %d, cell area %.1f um2, tap area %.1f um2, macro area %.1f um2, core %.1f um2" \
+  $cells $cell_area $tap_area $macro_area $core_area]
+puts $summary [format "utilization %.1f%% without taps, %.1f%% with them" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # SLOW CORNER TIMING BY CLOCK PAIR
 # Worst and total negative slack of every ordered pair of functional clocks,
