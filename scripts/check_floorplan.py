@@ -194,6 +194,8 @@ def check_pins(block, dbu):
     die = box_um(block.getDieArea(), dbu)
     where = {}
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue                    # supply pins lie on the M9 straps
         name = bterm.getName()
         pins = [pin for pin in bterm.getBPins() if pin.getPlacementStatus() not in ("NONE", "UNPLACED")]
         if not check(pins, f"port {name} is not placed"):
@@ -314,6 +316,8 @@ def check_layers(block, config):
           f"the plan on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}")
     low, high = levels[SIGNAL_LAYERS[0]], levels[SIGNAL_LAYERS[1]]
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 level = box.getTechLayer().getRoutingLevel()
