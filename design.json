@@ -56,7 +56,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "jihlava_nfc_tb",
+    "files": [
+      "tb/jihlava_tb_pkg.sv",
+      "tb/host_memory.sv",
+      "tb/ahb_firmware.sv",
+      "tb/codec_model.sv",
+      "tb/phy_nand_model.sv",
+      "tb/scoreboard.sv",
+      "tb/jihlava_nfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lane_rate",
+      "+test=paced",
+      "+test=directed",
+      "+test=errors",
+      "+test=divider",
+      "+test=reset_alone",
+      "+test=reset_crossing",
+      "+test=reset_data",
+      "+test=reset_release",
+      "+test=ordering",
+      "+test=stress"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/jihlava/__init__.py",
   "macros": [

@@ -193,8 +193,9 @@ module descriptor_engine
 
     // CLOCK GATE
     // Open during reset and whenever the channel has work, so that the idle
-    // channel stops its clock.
-    assign gate_open = rst_h || abort_h || enable[c] || enable_before || active_now;
+    // channel stops its clock. The registered ACTIVE keeps it open for one more
+    // edge, or the last update of the channel (ACTIVE falling) is never clocked.
+    assign gate_open = rst_h || abort_h || enable[c] || enable_before || active_now || active_q;
 
     clock_gate u_gate (
       .clk_in      (clk_h),
