@@ -462,13 +462,15 @@ reset       effect while it is in effect, and after
 rst_h_n     The AHB slave answers every NONSEQ or SEQ transfer with the two-cycle ERROR
             response and ignores its write data. The registers return to their reset values,
             so every channel is disabled. No new AXI address is issued. Write bursts whose
-            address was accepted are completed with WSTRB zero, and R and B beats of
+            address was accepted are completed with WSTRB zero (a beat already on the bus
+            keeps its payload, as AXI requires), and R and B beats of
             outstanding transfers are taken and dropped. The clk_h domain leaves reset once
             rst_h_n is high again and every accepted burst has ended. Descriptors in flight
             get no record.
 rst_core_n  codec_flush is high, codec_tx_valid and codec_rx_ready are low. Every page buffer
-            is freed. Descriptors in flight are ended by the clk_h domain with a record of
-            CODE 6 (aborted), which halts their channels.
+            is freed. Every descriptor that its channel has fetched and not completed is
+            ended by the clk_h domain with a record of CODE 6 (aborted), which halts the
+            channel.
 rst_q_n     Every phyN_flush is high, tx_valid and rx_ready are low and ce_n is all ones.
             Descriptors in flight end with CODE 6 as for rst_core_n.
 =========== =================================================================================
@@ -479,7 +481,8 @@ while another domain is in reset gets CODE 6.
 
 Each reset must be held low for at least 32 clk_q cycles (128 clk_core cycles).
 That covers 3 cycles of its own synchronizer, the slowest domain observing it, the
-8 clk_q cycles of flush and the clearing of every queue between domains.
+8 clk_q cycles of flush and the clearing of every queue between domains. Every
+port shows a reset at most 24 clk_core cycles after it is asserted.
 
 At power-up all three resets are low. Firmware's clock controller then pulses
 clk_div_sync at least once, holds the resets for 32 clk_q cycles after the pulse,
@@ -493,5 +496,6 @@ The first access after a reset
 The AHB slave takes a transfer whose address phase is in the first clk_h cycle
 in which the clk_h domain is out of reset, and answers OKAY. Before that cycle it
 answers ERROR. A doorbell is therefore either taken or answered with ERROR,
-never lost. The codec and PHY streams are ready for a new codeword in the first
-cycle after their flush falls.
+never lost. When no AXI burst is open, that first cycle comes at most 8 clk_h
+cycles after rst_h_n rises. The first codeword or burst that the codec or a PHY
+offers after its flush falls is taken whole.
