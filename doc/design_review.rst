@@ -51,7 +51,7 @@ target, and a medium one leaves a budget or estimate wrong.
        in order, which the integration notes require. CONTROL.HOLD holds each
        record until its data's last write response.
      - Murphi model of the descriptor protocol under both fabric assumptions
-       (``make model``), and +test=protocol with HOLD set
+       (``make model``), and +test=ordering with HOLD set
    * - DR-4
      - After a program's last framer beat the PHY still drains the codeword
        (1,024 ns), sends 10h, waits tWB and tPROG and polls the status, so the
@@ -89,7 +89,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - Under rst_h_n the AXI master issues no new address, completes accepted
        write bursts with WSTRB zero, takes and drops R and B of outstanding
        transfers, and leaves reset only when they are empty.
-     - +test=reset_h, asserting rst_h_n in every beat of a write burst and
+     - +test=reset_data, asserting rst_h_n in every beat of a write burst and
        with reads outstanding, under an AXI protocol checker
    * - DR-8
      - With OPQ_DEPTH 8, write pointer 5 and read pointer 3, rst_h_n alone
@@ -102,7 +102,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - Both pointers clear while either side is in reset, and a flush output
        tells the codec and each PHY to drop what they hold (see R2-3 for the
        final rule).
-     - +test=reset_h, +test=reset_core and +test=reset_q, each reset in every
+     - +test=reset_crossing and +test=reset_data, each reset in every
        cycle of a crossing transfer, checking that no operation runs twice or
        shifted
    * - DR-9
@@ -113,7 +113,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - The two-cycle ERROR response for every NONSEQ or SEQ transfer from the
        sampled reset until the register file leaves reset, and OKAY from the
        first cycle after it.
-     - +test=reset_h, an AHB write in each cycle around the release of
+     - +test=reset_release, an AHB write in each cycle around the release of
        rst_h_n and in the first cycle after it
    * - DR-10
      - A page read's record is posted within 5 clk_h, but the data's BRESP
@@ -141,8 +141,9 @@ target, and a medium one leaves a budget or estimate wrong.
      - medium
      - Mesh sized for the row, with M8 straps over M6 straps at 16.2 um
        (17 um at most), and a static check on the placed database.
-     - OpenROAD static IR on the first placed database (to be added), then
-       sign-off on the first routed run
+     - OpenROAD static IR on the placed database (run place-1: 4.29% at the
+       pins of the unbuffered clock muxes, 0.91% elsewhere), then signoff's ir
+       check on the first routed run (not run yet)
    * - DR-13
      - The macros' 50 ps hold at FF needs 2 to 5 buffers on each of the 1,648
        macro inputs (3,300 to 8,200 cells), and an operation queue entry costs
@@ -152,8 +153,8 @@ target, and a medium one leaves a budget or estimate wrong.
      - Page buffer clock pins tapped up to 30 ps early, hold buffers budgeted
        on the cache inputs, OPQ_DEPTH chosen from the first synthesis and
        placement, and the placed growth stated separately.
-     - the first synthesis and placement records in runs/, with cells by unit
-       and hold buffers counted (to be added)
+     - runs synth-1 and place-1 (cells by unit, OPQ_DEPTH 4); hold buffers are
+       counted at the first clock tree run
    * - DR-14
      - A coarse clock gate whose enable is low while its domain is in reset
        stops the clock of the flops behind it, so their synchronous reset
@@ -161,8 +162,8 @@ target, and a medium one leaves a budget or estimate wrong.
      - medium
      - Each clock gate has its enable forced high while its domain's reset is
        active.
-     - the four-state simulation with all channels idle during reset (to be
-       added), and +test=reset_all
+     - the four-state simulation (scripts/four_state_sim.py, no control
+       output unknown after reset) and +test=reset_release
    * - R2-1
      - The AXI master's burst and outstanding counters survive rst_h_n, so at
        power-up they hold whatever the flops came up with. With a nonzero
@@ -172,8 +173,8 @@ target, and a medium one leaves a budget or estimate wrong.
      - The counters are cleared outright while all three resets are low
        together, and the fabric side of the AXI port is reset at the same time
        (an integration rule).
-     - +test=reset_all from a random start state, and the four-state
-       simulation (to be added)
+     - +test=reset_release from a random start state, and the four-state
+       simulation (scripts/four_state_sim.py)
    * - R2-2
      - reset_sync's asynchronous clear makes its output fall anywhere in the
        cycle. Flops of one domain, or of another domain that reads it, then
@@ -183,7 +184,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - reset_sync ends in a plain flop, so assertion and release are both
        synchronous. Other domains read only that registered output, and the
        minimum reset length covers the added cycles.
-     - +test=reset_h, +test=reset_core and +test=reset_q at the minimum
+     - +test=reset_alone at the minimum
        length, in each cycle of a transfer between clocks
    * - R2-3
      - With the discard-until-last rule, a core reset that falls between
@@ -194,7 +195,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - Flush means the neighbor drops every codeword or burst it holds in
        both directions, so the next beat starts a new one. There is no
        discard rule, and the minimum reset length covers the flush.
-     - +test=reset_core and +test=reset_q, with codec and PHY models holding
+     - +test=reset_alone and +test=reset_data, with codec and PHY models holding
        codewords in both directions at the reset
    * - R2-4
      - If host reads are issued only as the lane starts a program codeword,

@@ -529,12 +529,15 @@ run                   checks
 +test=directed        each operation alone, completion delay of page reads
 +test=errors          CRC mismatch, uncorrectable codeword, AXI error responses
 +test=divider         alignment pulse from every phase and on aligned dividers
-+test=reset_h         rst_h_n alone, mid-traffic and at its minimum length
-+test=reset_core      rst_core_n alone
-+test=reset_q         rst_q_n alone
-+test=reset_all       all three together, from a random start state
-+test=ordering        buffer and AXI ordering with the codec stalling
-+test=protocol        descriptor protocol, doorbells, CONTROL.HOLD
++test=reset_alone     each reset alone in mid-traffic, at its minimum length
++test=reset_crossing  a reset in each cycle of an operation's crossing from clk_h
+                      to clk_q, and the restart after it
++test=reset_data      resets during data transfers, rst_h_n with AXI bursts open
++test=reset_release   release in every order, all three together from a random
+                      start, and an access in the first cycle after each reset
++test=ordering        buffer and AXI ordering with the codec stalling, the
+                      descriptor protocol cases, CONTROL.HOLD
++test=stress          random stalls on every port
 ===================== ===========================================================
 
 Each finding of the design review names the run that covers it (the Jihlava-NFC
