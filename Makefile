@@ -20,7 +20,7 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc fl
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/checks.tcl \
   $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
 PLACE_INPUTS := flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
-CTS_INPUTS := $(HOOKS)/post_cts.tcl
+CTS_INPUTS := $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
@@ -121,12 +121,13 @@ signoff: views
 # Landing checks: the design and bench checks, the flow through placement
 # with its own stops, the early sign-off on the placed database and the
 # floorplan targets.
+# Each sign-off run empties its own folder, so each gets one.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb
 	python3 -m pytest -q tests
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb --out build/signoff/ci_early
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb
 
 model:
 	@if [ -f model/murphi/model.mk ]; then \
