@@ -476,7 +476,9 @@ rst_q_n     Every phyN_flush is high, tx_valid and rx_ready are low and ce_n is 
 =========== =================================================================================
 
 While any reset is in effect, codec_flush and every phyN_flush are high, and
-no descriptor is fetched or started. A descriptor whose record is written
+no descriptor is fetched or started. From 24 clk_core cycles after rst_core_n or
+rst_q_n is asserted until it is released, the AXI port starts no descriptor
+fetch, host data read or data write burst; only the CODE 6 records are written. A descriptor whose record is written
 while another domain is in reset gets CODE 6.
 
 Each reset must be held low for at least 32 clk_q cycles (128 clk_core cycles).

@@ -527,8 +527,10 @@ run                   checks
 +test=lane_rate       2,048 beats in 2,048 consecutive core cycles
 +test=paced           no PHY port waits at the NV-DDR3 pace
 +test=directed        each operation alone, completion delay of page reads
-+test=errors          CRC mismatch, uncorrectable codeword, AXI error responses
-+test=divider         alignment pulse from every phase and on aligned dividers
++test=errors          CRC mismatch, uncorrectable codeword, AXI error responses,
+                      two pending host read errors on one channel
++test=divider         alignment pulse from every phase and on aligned dividers,
+                      then register accesses with every clock on scan_clk
 +test=reset_alone     each reset alone in mid-traffic, at its minimum length
 +test=reset_crossing  a reset in each cycle of an operation's crossing from clk_h
                       to clk_q, and the restart after it

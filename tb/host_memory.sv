@@ -44,6 +44,7 @@ module host_memory
   bit interleave = 1'b0;                // interleave R beats of different IDs
   int stall_percent = 0;                // random low cycles of awready, wready and arready
   bit hold_w = 1'b0;                    // wready low
+  bit hold_aw = 1'b0;                   // awready low
   bit hold_w_on_record = 1'b0;          // set hold_w when the next record address is taken
 
   // STORAGE
@@ -570,6 +571,16 @@ module host_memory
       if (!reset_effect && (flushed_open > 0 || stale_reads > 0) && (aw_new || ar_new))
         fail("new address before every burst accepted before the reset had ended");
 
+      // Under rst_core_n or rst_q_n alone every job is dropped, so once the port must show the reset only the
+      // records of CODE 6 may still start.
+      if (jihlava_nfc_tb.abort_deep() && ar_new)
+        fail($sformatf("new read address %h (ARID %0d) while rst_core_n or rst_q_n is in effect", araddr, arid));
+      if (jihlava_nfc_tb.abort_deep() && aw_new) begin
+        index = find_region(awaddr);
+        if (index < 0 || regions[index].kind != REGION_DESC)
+          fail($sformatf("new data write address %h while rst_core_n or rst_q_n is in effect", awaddr));
+      end
+
       if (aw_new) begin
         index = find_region(awaddr);
         if (index >= 0 && regions[index].kind == REGION_DESC && awaddr == regions[index].base + 64'h10)
@@ -581,7 +592,7 @@ module host_memory
       if (wvalid && wready) accept_beat();
       match_beats();
       if (arvalid && arready) accept_read();
-      awready_drive <= ready_draw();
+      awready_drive <= !hold_aw && ready_draw();
       wready_drive <= !hold_w && ready_draw();
       arready_drive <= ready_draw();
 

@@ -6,11 +6,13 @@ module jihlava_nfc_tb;
   // CLOCKS
   real period_ns = 1.0;
   logic clk_core = 1'b0;
-  logic scan_clk = 1'b0;                // held low, since the bench never shifts
+  logic scan_clk = 1'b0;                // toggled only while the bench runs in scan mode
   logic [1:0] phase = 2'd3;             // phase of the current clk_core cycle, by the bench's own dividers
   logic [1:0] phase_skip = 2'd0;
   wire fabric_clk = ~phase[0];
   wire phy_clk = ~phase[1];
+  real scan_period_ns = 10.0;
+  bit scan_running = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -18,6 +20,12 @@ module jihlava_nfc_tb;
   end
 
   always @(posedge clk_core) phase <= phase + 2'd1 + phase_skip;
+
+  always begin
+    wait (scan_running);
+    #(scan_period_ns / 2.0) scan_clk = 1'b1;
+    #(scan_period_ns / 2.0) scan_clk = 1'b0;
+  end
 
   // RESETS AND ALIGNMENT
   logic rst_core_n = 1'b0;
@@ -27,8 +35,8 @@ module jihlava_nfc_tb;
   wire fabric_reset = !rst_core_n && !rst_h_n && !rst_q_n;
 
   // DUT PORTS
-  logic scan_mode;
-  logic scan_en;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
   logic [2:0] m_axi_awid;
@@ -136,8 +144,6 @@ module jihlava_nfc_tb;
   logic [3:0] phy3_ce_n;
   logic phy3_wp_n;
   logic [3:0] phy3_rb_n;
-  assign scan_mode = 1'b0;
-  assign scan_en = 1'b0;
   assign scan_in = '0;
   assign ahb_hready = ahb_hreadyout;
 
@@ -295,8 +301,11 @@ module jihlava_nfc_tb;
     .rready(m_axi_rready)
   );
 
+  // In scan mode the AHB slave runs on scan_clk, and so does the firmware model.
+  wire firmware_clk = scan_mode ? scan_clk : fabric_clk;
+
   ahb_firmware firmware (
-    .clk(fabric_clk),
+    .clk(firmware_clk),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -447,6 +456,24 @@ module jihlava_nfc_tb;
     phy_sample = phy_outputs;
   end
 
+  // SCAN MODE EDGES
+  // With scan_mode high every domain runs on scan_clk, so no output may move between two of its rising edges.
+  bit scan_check = 1'b0;
+  logic [347:0] scan_fabric_sample = '0;
+  logic [303:0] scan_phy_sample = '0;
+
+  always @(posedge scan_clk) begin
+    if (scan_check && fabric_outputs != scan_fabric_sample)
+      fail($sformatf("clk_h output bits %h changed in scan mode between two rising edges of scan_clk",
+                     fabric_outputs ^ scan_fabric_sample));
+    if (scan_check && phy_outputs != scan_phy_sample)
+      fail($sformatf("PHY output bits %h changed in scan mode between two rising edges of scan_clk",
+                     phy_outputs ^ scan_phy_sample));
+    #(scan_period_ns / 10.0);
+    scan_fabric_sample = fabric_outputs;
+    scan_phy_sample = phy_outputs;
+  end
+
   // RESET BEHAVIOR AT THE PORTS
   int low_cycles [3] = '{default: 0};   // clk_core cycles that rst_core_n, rst_h_n and rst_q_n have been low
   int q_high_cycles = 0;
@@ -456,6 +483,10 @@ module jihlava_nfc_tb;
 
   function automatic bit reset_deep();
     return low_cycles[0] >= 24 || low_cycles[1] >= 24 || low_cycles[2] >= 24;
+  endfunction
+
+  function automatic bit abort_deep();
+    return reset_check && (low_cycles[0] >= 24 || low_cycles[2] >= 24);
   endfunction
 
   function automatic bit resets_released();
@@ -1017,6 +1048,7 @@ module jihlava_nfc_tb;
         firmware.check_quiet(channel);
         expect_halt(channel, CODE_WRITE_ERR);
         firmware.clear_interrupts(channel);
+        if (channel == 1) errors_programs(channel);
       end
       2: begin
         firmware.start_channel(channel, 2'b10, 1'b0);
@@ -1046,6 +1078,7 @@ module jihlava_nfc_tb;
         firmware.check_quiet(channel);
         expect_halt(channel, CODE_NAND_FAIL);
         firmware.clear_interrupts(channel);
+        errors_programs(channel);
       end
     endcase
 
@@ -1059,6 +1092,28 @@ module jihlava_nfc_tb;
     firmware.ring(channel);
     firmware.wait_settled(channel, 40000.0);
     firmware.check_quiet(channel);
+  endtask
+
+  // Two programs whose host reads fail, the second reading its first codewords while the first waits out its array
+  // time, so both errors wait for their records together. The restarted list does it once more.
+  task automatic errors_programs(input int channel);
+    int first;
+    int second;
+    set_phy(channel, 1'b0, 1'b0, 0, 600);
+    for (int round = 0; round < 2; round++) begin
+      firmware.start_channel(channel, 2'b10, 1'b0);
+      sb.add(channel, OPCODE_PROGRAM, 1, make_row(53 + round, channel, 0), 1'b0, first);
+      sb.inject_read_error(first);
+      sb.add(channel, OPCODE_PROGRAM, 2, make_row(53 + round, channel + 4, 0), 1'b0, second);
+      sb.inject_read_error(second);
+      firmware.ring(channel);
+      firmware.wait_record(second, 60000.0);
+      firmware.wait_settled(channel, 30000.0);
+      firmware.check_quiet(channel);
+      expect_halt(channel, CODE_READ_ERR);
+      firmware.clear_interrupts(channel);
+    end
+    set_phy(channel, 1'b0, 1'b0, 0, 0);
   endtask
 
   task automatic test_errors();
@@ -1124,6 +1179,44 @@ module jihlava_nfc_tb;
       settle_all(40000.0);
       quiet_all();
     end
+    scan_clocks();
+  endtask
+
+  // SCAN MODE
+  // The select is switched in the second half of a phase-3 cycle, where clk_core, both divided clocks and scan_clk
+  // are low, so that no domain sees a stray edge.
+  task automatic switch_scan_mode(input bit value);
+    do @(negedge clk_core); while (phase != 2'd3);
+    scan_mode = value;
+  endtask
+
+  // With scan_mode high and scan_en low the block runs as in functional use, every domain on scan_clk.
+  task automatic scan_clocks();
+    edge_check = 1'b0;
+    switch_scan_mode(1'b1);
+    scan_running = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    #(scan_period_ns / 4.0);
+    scan_check = 1'b1;
+    firmware.expect_reg(REG_ID, '1, 32'h4A4E_4643, "ID in scan mode");
+    for (int channel = 0; channel < channel_count; channel++) begin
+      firmware.write_reg(channel_register(channel, CH_TIMING), 32'h0102_0304 + 32'(channel));
+      firmware.expect_reg(channel_register(channel, CH_TIMING), '1, 32'h0102_0304 + 32'(channel),
+                          "TIMING in scan mode");
+      firmware.write_reg(channel_register(channel, CH_TIMING), TIMING_RESET);
+    end
+    repeat (4) @(posedge scan_clk);
+    scan_check = 1'b0;
+    scan_running = 1'b0;
+    @(negedge scan_clk);
+    switch_scan_mode(1'b0);
+    core_cycles(8);
+    edge_check = 1'b1;
+
+    // the block works on its own clocks again
+    divider_traffic(0, 1'b0);
+    settle_all(40000.0);
+    quiet_all();
   endtask
 
   // EACH RESET ALONE IN MID-TRAFFIC
@@ -1327,10 +1420,42 @@ module jihlava_nfc_tb;
     firmware.check_quiet(2);
   endtask
 
+  // rst_core_n or rst_q_n while the memory holds AW back in the middle of a page read's data writes, so that a
+  // data burst address waits in the block behind the one on the port. The hold outlasts the 24 cycles in which the
+  // port must show the reset, and the memory model then refuses any new data address.
+  task automatic address_episode(input logic [2:0] mask, input int serial);
+    int id;
+    int beats;
+    firmware.start_channel(2, 2'b00, 1'b0);
+    sb.add(2, OPCODE_READ, serial % 4, make_row(103, serial, 1), 1'b0, id);
+    firmware.ring(2);
+    beats = memory.data_beats;
+    while (memory.data_beats < beats + 40 + 16 * (serial % 4)) @(posedge fabric_clk);
+    memory.hold_aw = 1'b1;
+    fabric_cycles(4);
+    fork
+      reset_pulse(mask, 128);
+      begin
+        core_cycles(64);
+        memory.hold_aw = 1'b0;
+      end
+    join
+    recover(mask);
+    firmware.stop_channel(2);
+
+    firmware.start_channel(2, 2'b00, 1'b0);
+    sb.add(2, OPCODE_ERASE, (serial + 1) % 4, make_row(103, serial, 2), 1'b0, id);
+    firmware.ring(2);
+    firmware.wait_settled(2, 20000.0);
+    firmware.check_quiet(2);
+  endtask
+
   task automatic test_reset_data();
     int serial;
     serial = 0;
     record_episode(serial++);
+    address_episode(3'b001, serial++);
+    address_episode(3'b100, serial++);
     sweep_count = 16;
     for (int beat = 0; beat < sweep_count; beat++) data_episode(3'b010, 0, beat, serial++, beat == sweep_count - 1);
     sweep_count = 6;
@@ -1515,6 +1640,14 @@ module jihlava_nfc_tb;
     end
     ring_all();
     settle_all(150000.0);
+    quiet_all();
+
+    // one more descriptor on every list, so each channel fetches the NEXT of its last descriptor again
+    for (int channel = 0; channel < channel_count; channel++) begin
+      sb.add(channel, OPCODE_ERASE, 2, make_row(122, channel, 0), 1'b0, id);
+    end
+    ring_all();
+    settle_all(60000.0);
     quiet_all();
   endtask
 
