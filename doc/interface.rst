@@ -379,6 +379,10 @@ arrives before the record is issued, the one record carries CODE 4. With CONTROL
 every data write of the page has had its response. A page program or block
 erase completes after its status word. A CODE other than 0 halts the channel.
 
+A descriptor fetch answered with an RRESP other than OKAY halts the channel
+with CODE 5 in STATUS and raises INT_STATUS.ERROR. That descriptor gets no
+record and is not counted as taken.
+
 A halted channel fetches and starts no new descriptor. Operations already queued
 still run and write their records. A descriptor whose fetch is in flight when
 the channel halts is not started and gets no record. Firmware restarts it by clearing ENABLE,
