@@ -16,8 +16,8 @@ The picture is the placed design of run place-1: descriptor caches at the ends
 of the north band, the eight page buffers in one row in PHY order with the
 framer at its center, PHY pins on the south edge, codec pins east.
 
-**Status.** The design is not signed off. The RTL passes its bench, coverage
-and the early sign-off checks, and the placed design meets timing with ideal
+**Status.** The design is not signed off. The RTL passes its bench, coverage,
+mutants and the early sign-off checks, and the placed design meets timing with ideal
 clocks. The clock trees, routing, GDS and the whole `signoff run` are the open
 work; RTL freeze is not declared. Open items are in `signoff/pending`.
 
@@ -39,11 +39,14 @@ work; RTL freeze is not declared. Open items are in `signoff/pending`.
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
 | size | about 50,000 placed cells, 12 macros | 67,708 placed cells, 12 macros (OPQ_DEPTH 4) | place-1 |
-| coverage | 90% of lines and branches | passes | signoff coverage |
+| coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | signoff coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 85.0% (17 of 20) | signoff mutants |
 | sign-off | `signoff run` gives SIGNOFF PASS | not run whole | |
 
-The figures come from commit 34534cb (placement) and the bench at the current
-commit. The cell count is over the requirements' estimate because an ASAP7
+The placement figures come from commit 34534cb, the bench, coverage and mutant
+figures from commit 1cc4315 (`signoff run --only
+lock,design,bench,coverage,mutants`). Five mutants survive; doc/plan.rst lists
+them. The cell count is over the requirements' estimate because an ASAP7
 flop has no enable, so every stored bit of the queues and crossing FIFOs costs
 a flop and a hold mux (runs/synth_1.rst).
 
@@ -59,9 +62,9 @@ rumur.
 
     bash .ci/run
 
-which installs pytest and runs `make ci`: `signoff run --only
-lock,design,bench,mutants`, the flow through placement, `signoff run --early`
-on the placed database, scripts/check_floorplan.py and the pytest suite.
+which installs pytest and runs `make ci`: the pytest suite, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early`
+on the placed database and scripts/check_floorplan.py.
 
 ## Building
 
