@@ -5,12 +5,14 @@ Each row is one flow run at SS with 5% OCV and the locked uncertainty. Slack is
 in ps, area is standard-cell area in um2 (taps and macros excluded). A dash is a
 figure that the stage reached does not give.
 
-========== ======= =============== ========= ===== =========== ======== ===== ======= ============================
-run        commit  stage reached   WNS       TNS   hold (FF)   overflow DRC   area    record
-========== ======= =============== ========= ===== =========== ======== ===== ======= ============================
-synth-1    4fc835e synthesis       \-        \-    \-          \-       \-    21,287  synth_1.rst (OPQ_DEPTH 8)
-place-1    34534cb placement       +49.3     0     -4.5        0        \-    9,521   place_1.rst
-========== ======= =============== ========= ===== =========== ======== ===== ======= ============================
+========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
+run        commit  stage reached   WNS       TNS        hold (FF)   overflow DRC   area    record
+========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
+synth-1    4fc835e synthesis       \-        \-         \-          \-       \-    21,287  synth_1.rst (OPQ_DEPTH 8)
+place-1    34534cb placement       +49.3     0          -4.5        0        \-    9,521   place_1.rst
+cts-1      8215101 clock tree      -586.7    -849,024   \-          \-       \-    \-      cts_1.rst (stock tree, stopped)
+cts-2      8215101 clock tree      +1.1      0          -42.9       \-       \-    11,173  cts_2.rst
+========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered
 clock pairs; hold is before repair, which the clock tree stage does.
