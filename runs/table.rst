@@ -10,6 +10,7 @@ run        commit  stage reached   WNS       TNS        hold (FF)   overflow DRC
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 synth-1    4fc835e synthesis       \-        \-         \-          \-       \-    21,287  synth_1.rst (OPQ_DEPTH 8)
 place-1    34534cb placement       +49.3     0          -4.5        0        \-    9,521   place_1.rst
+place-2    4e5f847 placement       +72.1     0          \-          0        \-    9,493   ci_1.rst (clean clone)
 cts-1      8215101 clock tree      -586.7    -849,024   \-          \-       \-    \-      cts_1.rst (stock tree, stopped)
 cts-2      8215101 clock tree      +1.1      0          -42.9       \-       \-    11,173  cts_2.rst
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
