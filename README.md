@@ -16,34 +16,47 @@ The picture is the placed design of run place-1: descriptor caches at the ends
 of the north band, the eight page buffers in one row in PHY order with the
 framer at its center, PHY pins on the south edge, codec pins east.
 
-**Status.** The design is not signed off. The RTL passes its bench, coverage,
-mutants and the early sign-off checks, and the placed design meets timing with ideal
-clocks. The clock trees, routing, GDS and the whole `signoff run` are the open
-work; RTL freeze is not declared. Open items are in `signoff/pending`.
+**Status.** The design is not signed off, and RTL freeze is not declared. The
+RTL passes its bench, coverage, mutants and the early sign-off checks, and the
+placed design meets timing with ideal clocks. The clock trees are built (run
+cts-2) with every clock's mean insertion in its window and setup met, but hold
+is not closed and the project's clock report fails on skew. Routing, GDS and
+the whole `signoff run` have not been reached, so there is no `signoff/pending`
+list yet; the open items are:
+
+- hold after the tree: -42.9 ps at one register, with 10,422 hold buffers
+  inserted (cts-2);
+- skew within the divided clocks and at the crossings: 100 to 130 ps in the
+  project's clock report against 80 ps (cts-2, estimated wires);
+- static IR drop: only an estimate on the placed design (place-1);
+- detailed routing, antennas, fill, GDS, DRC, LVS, power and the signed IR
+  drop: not run;
+- the scan shift simulation has run on a placed netlist only.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | worst setup slack +49.3 ps over all clock pairs, ideal clocks | place-1 |
-| divided clocks | clk_h 500 MHz, clk_q 250 MHz, synchronous | worst +93.5 ps (into clk_h), +49.3 ps (clk_core to clk_q) | place-1 |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +72.1 ps with ideal clocks (place-2); +1.1 ps after the tree, hold -42.9 ps (cts-2) | place-2, cts-2 |
+| divided clocks | clk_h 500 MHz, clk_q 250 MHz, synchronous | every clock pair positive at placement | place-2 |
 | uncertainty | setup 3% of each period, hold 10 ps | in both SDCs, signoff sdc check passes | early on place-1 |
 | port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival, met at placement | place-1 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps | not measured, no clock tree yet | |
-| skew | 80 ps within each clock and at crossings | not measured, no clock tree yet | |
-| SLVT share | at most 32% of cells | 4.9% | place-1 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps | clk_core 339, clk_h 380, clk_q 388 (flow estimate, M5 clock wires); 364, 420, 443 in the project's report (platform wire RC) | cts-2 |
+| skew | 80 ps within each clock and at crossings | 100 to 130 ps (project's report, estimated wires), not met | cts-2 |
+| SLVT share | at most 32% of cells | 4.9% placed, 3.8% after the tree | place-1, cts-2 |
 | outline | 2:1, long edges north and south, 53% starting utilization | core 284.04 x 142.02 um, 53.0% | place-1 |
 | routing layers | M1 to M7 signals, M8 and M9 power | flow settings and grid, checked by scripts/check_floorplan.py | place-1 |
 | static IR drop | within 2% per rail | estimate 4.29% VDD at the unbuffered clock muxes, 0.91% elsewhere; not signed | place-1 |
 | throughput | 6,400 MB/s over the four PHY ports | 7,175 MB/s | `+test=workload` |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
-| size | about 50,000 placed cells, 12 macros | 67,708 placed cells, 12 macros (OPQ_DEPTH 4) | place-1 |
+| size | about 50,000 placed cells, 12 macros | 67,471 placed cells (place-2), 88,436 after the tree and hold repair (cts-2), 12 macros, OPQ_DEPTH 4 | place-2, cts-2 |
 | coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | signoff coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 85.0% (17 of 20) | signoff mutants |
 | sign-off | `signoff run` gives SIGNOFF PASS | not run whole | |
 
-The placement figures come from commit 34534cb, the bench, coverage and mutant
+The placement figures come from commits 34534cb and 4e5f847, the tree from
+8215101 with the scripts now in flow/, and the bench, coverage and mutant
 figures from commit 1cc4315 (`signoff run --only
 lock,design,bench,coverage,mutants`). Five mutants survive; doc/plan.rst lists
 them. The cell count is over the requirements' estimate because an ASAP7
