@@ -1,0 +1,187 @@
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# INSERTION AT SS
+# Mean, earliest and latest register latency of a clock in ps, the mean of
+# early and late arrival, as the insertion targets are defined.
+proc slow_insertion {clock} {
+  set times {}
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  dict for {pin corners} $pins {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc report_insertion {label} {
+  foreach clock {clk_core clk_h clk_q} {
+    lassign [slow_insertion $clock] mean low high
+    puts [format "%s: %s insertion %.0f ps, %.0f to %.0f ps, skew %.0f ps" \
+      $label $clock $mean $low $high [expr {$high - $low}]]
+  }
+}
+
+report_insertion "tree as built"
+
+# CLOCK ROOT
+# The port net feeds only clk_core's mux and the divider flops. The tree
+# builder treats the mux as a macro with the whole clk_c tree as its
+# insertion delay and delays the divider flops by as much, which puts the
+# divided clocks a full tree late. Every buffer between the port and those
+# three pins is removed.
+proc root_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend found $inst
+    lappend found {*}[root_buffers $output]
+  }
+  return $found
+}
+
+set port_net [$block findNet clk_core]
+set root_sinks {}
+set buffers [root_buffers $port_net]
+foreach inst $buffers {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend root_sinks $iterm
+    }
+  }
+}
+foreach inst $buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach iterm $root_sinks {
+  $iterm connect $port_net
+}
+puts "cts: [llength $buffers] buffers removed between clk_core and [llength $root_sinks] root pins"
+
+# The muxes and divider flops go back beside the clock pin, and the first
+# buffer of each tree goes with its mux to drive the trunk.
+dict for {name location} $::clock_root_locations {
+  set inst [$block findInst $name]
+  $inst setLocation {*}$location
+  if {![string match *u_mux_* $name]} continue
+  set offset [[$inst getMaster] getWidth]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+    $load setLocation [expr {[lindex $location 0] + $offset}] [lindex $location 1]
+    set offset [expr {$offset + [[$load getMaster] getWidth]}]
+  }
+}
+estimate_parasitics -placement
+report_insertion "root rebuilt"
+
+# ROOT PADDING
+# Buffers go in series between a mux and its tree until the clock's mean
+# insertion reaches its aim. The buffers stay beside the mux.
+set ::clock_pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc pad_root {mux clock target} {
+  set pad_cell $::clock_pad_cell
+  set block [ord::get_db_block]
+  set inst [$block findInst u_clock_reset.$mux.u_cell]
+  lassign [$inst getLocation] x y
+  set count 0
+  set step 20
+  lassign [slow_insertion $clock] mean
+  while {$mean < $target - $step / 2} {
+    if {$count == 12} {
+      utl::error FLW 9023 "$clock is still at [format %.0f $mean] ps after 12 pad buffers"
+    }
+    set net [[$inst findITerm Y] getNet]
+    set name "clkpad_${count}_$clock"
+    set pad [odb::dbInst_create $block $pad_cell $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $pad_net
+      }
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation [expr {$x - ($count + 1) * [$pad_cell getWidth]}] $y
+    $pad setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+    set last $mean
+    lassign [slow_insertion $clock] mean
+    set step [expr {$mean - $last}]
+  }
+  puts [format "cts: %s padded with %d buffers to %.0f ps" $clock $count $mean]
+}
+
+pad_root u_mux_c clk_core 340
+pad_root u_mux_h clk_h 375
+pad_root u_mux_q clk_q 375
+
+# SRAM CLOCK TAPS
+# Each macro clock pin is hung on the output of the ungated tree buffer nearby
+# whose arrival is closest to its aim. The page buffers aim 20 ps ahead of the
+# clk_core flops, which covers part of their 50 ps hold without leaving the
+# clk_core window. The descriptor caches are clocked with the clk_h flops.
+set tree_pins {}
+foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
+  set root_net [[$block findInst u_clock_reset.$mux.u_cell] findITerm Y]
+  foreach inst [root_buffers [$root_net getNet]] {
+    if {[string match clkpad_* [$inst getName]]} continue
+    set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/Y"] vertices] 0] rise 1]
+    lappend tree_pins [list $clock $inst [expr {[dict get $times $clock slow] * 1e12}]]
+  }
+}
+
+set micron [$block getDbUnitsPerMicron]
+foreach entry $::sram_clock_pins {
+  lassign $entry name net_name
+  set macro [$block findInst $name]
+  set clock [expr {[string match *u_page_buffer* $name] ? "clk_core" : "clk_h"}]
+  set early [expr {$clock eq "clk_core" ? 20 : 0}]
+  set aim [expr {[lindex [slow_insertion $clock] 0] - $early}]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set best ""
+  foreach reach {60 120 240} {
+    foreach candidate $tree_pins {
+      lassign $candidate tree_clock inst arrival
+      if {$tree_clock ne $clock} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($micron)}]
+      if {$distance > $reach} continue
+      set miss [expr {abs($arrival - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $inst $arrival $distance]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    utl::error FLW 9024 "no $clock tree buffer for the clock pin of $name"
+  }
+  lassign $best miss inst arrival distance
+  [$macro findITerm clk] connect [[$inst findITerm Y] getNet]
+  puts [format "cts: %s on %s (%.0f ps at the buffer, aim %.0f ps, %.0f um)" \
+    $name [$inst getName] $arrival $aim $distance]
+}
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set pin [get_pins $name/clk]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $times {
+    puts [format "cts: %s clock pin at %.0f ps (%s)" $name [expr {[dict get $corners slow] * 1e12}] $clock]
+  }
+}
+report_insertion "tree done"
