@@ -58,10 +58,10 @@ list yet; the open items are:
 The placement figures come from commits 34534cb and 4e5f847, the tree from
 8215101 with the scripts now in flow/, and the bench, coverage and mutant
 figures from commit 1cc4315 (`signoff run --only
-lock,design,bench,coverage,mutants`). Five mutants survive; doc/plan.rst lists
+lock,design,bench,coverage,mutants`). Five mutants survive; the Jihlava-NFC plan (section Verification) lists
 them. The cell count is over the requirements' estimate because an ASAP7
 flop has no enable, so every stored bit of the queues and crossing FIFOs costs
-a flop and a hold mux (runs/synth_1.rst).
+a flop and a hold mux (run record synth-1).
 
 ## Tools
 
