@@ -74,16 +74,22 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	touch $@
 
+# From the tree on, the port delays have reference pins behind the clock
+# muxes, and the stock metrics' report_checks -from [all_registers] never
+# returns there (run route-1). The project's own reports cover timing.
+POST_TREE_SETTINGS := SKIP_REPORT_METRICS=1
+
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-route $(POST_TREE_SETTINGS)
 	touch $@
 
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
 	rm -f $@
-	$(ORFS) do-final
+	$(ORFS) do-final $(POST_TREE_SETTINGS)
+	$(ORFS) do-gds
 	touch $@
 
 # Timing views are written one corner a session, since with both corners

@@ -144,7 +144,7 @@ foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
 
 set micron [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
-  lassign $entry name net_name
+  set name [lindex $entry 0]
   set macro [$block findInst $name]
   set clock [expr {[string match *u_page_buffer* $name] ? "clk_core" : "clk_h"}]
   set early [expr {$clock eq "clk_core" ? 20 : 0}]
@@ -175,13 +175,4 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
-foreach entry $::sram_clock_pins {
-  set name [lindex $entry 0]
-  set pin [get_pins $name/clk]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  dict for {clock corners} $times {
-    puts [format "cts: %s clock pin at %.0f ps (%s)" $name [expr {[dict get $corners slow] * 1e12}] $clock]
-  }
-}
 report_insertion "tree done"

@@ -31,14 +31,15 @@ Insertion by step
 -----------------
 
 The flow's own figures (``4_1_cts.log``), at SS with placement parasitics and
-the M5 clock wire estimate, in ps. The clk_core range leaves out the two
-divider flops, which the latency helper counts as clk_core sinks at 7 ps.
+the M5 clock wire estimate, in ps, as mean and range. The clk_core range leaves
+out the two divider flops, which the latency helper counts as clk_core sinks at
+7 ps.
 
 ============ ======================= =============== ===============
 step         clk_core                clk_h           clk_q
 ============ ======================= =============== ===============
 tree built   403 (361 to 431)        695 (668-734)   683 (648-698)
-root rebuilt 293 (about 296 to 320)  333 (305-372)   315 (280-331)
+root rebuilt 293 (up to 320)         333 (305-372)   315 (280-331)
 padded       338, 2 buffers          380, 2 buffers  387, 3 buffers
 after repair 339 (296 to 368)        380 (352-427)   388 (353-403)
 ============ ======================= =============== ===============
@@ -69,10 +70,19 @@ setup WNS before repair (ps) -586.7        -17.2
 setup endpoints failing      2,510         4
 setup WNS after repair (ps)  not reached   +1.1, TNS 0
 hold WNS after repair (ps)   not reached   -42.9 (both corners)
-hold buffers                 not reached   10,422
+hold buffers                 not reached   20,342
 logic cells                  not reached   88,436
 SLVT share                   not reached   3.8%
 ============================ ============= ==================
+
+The repair ran in several passes, and RSZ-0032 counts only the last, so the
+database holds 20,342 instances named hold*, against the plan's 3,433 to
+7,785 before the tree. Of their loads, 10,058 are scan inputs (SI) of flops,
+3,212 are further hold buffers and 1,478 are flop D pins. No macro input has
+more than 50. The scan links, which run from Q straight to the next SI, carry
+most of the cost, and the SRAM taps kept the macro inputs nearly free of hold
+buffers. Cell area rose from 9,502 to 11,173 um2 (CORE cells, counted on
+3_place.odb and 4_cts.odb).
 
 The hold miss that repair could not close is u_clock_reset.reset_all_h, the
 all-domains-in-reset flag in clk_h, fed by the clk_q reset synchronizer. At FF

@@ -13,6 +13,7 @@ place-1    34534cb placement       +49.3     0          -4.5        0        \- 
 place-2    4e5f847 placement       +72.1     0          \-          0        \-    9,493   ci_1.rst (clean clone)
 cts-1      8215101 clock tree      -586.7    -849,024   \-          \-       \-    \-      cts_1.rst (stock tree, stopped)
 cts-2      8215101 clock tree      +1.1      0          -42.9       \-       \-    11,173  cts_2.rst
+route-1    8215101 global route    +2.6      0          met         0        \-    \-      route_1.rst (stopped in metrics)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered

@@ -65,6 +65,6 @@ foreach inst [$block getInsts] {
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins cut, $root_cells clock root cells swapped"
 
 # CLOCK WIRES
-# The platform estimates clock wires at the M2 to M3 average (51 ohm/um), but
-# the tree is routed on M4 and up. M5 (19 ohm/um) is the nearer figure.
+# The platform estimates clock wires at 51 ohm/um, more than any routing layer,
+# and the tree is routed on M4 and up. M5 (19 ohm/um) is the nearer figure.
 set_wire_rc -clock -layer M5
