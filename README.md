@@ -19,18 +19,19 @@ framer at its center, PHY pins on the south edge, codec pins east.
 **Status.** The design is not signed off, and RTL freeze is not declared. The
 RTL passes its bench, coverage, mutants and the early sign-off checks, and the
 placed design meets timing with ideal clocks. The clock trees are built (run
-cts-2) with every clock's mean insertion in its window and setup met, but hold
-is not closed and the project's clock report fails on skew. Routing, GDS and
-the whole `signoff run` have not been reached, so there is no `signoff/pending`
+cts-2) with every clock's mean insertion in its window and setup met, but the
+project's clock report fails on skew. Global routing has run (route-1);
+detailed routing, GDS and the whole `signoff run` have not been reached, so there is no `signoff/pending`
 list yet; the open items are:
 
 - hold after the tree: -42.9 ps at one register, with 10,422 hold buffers
-  inserted (cts-2);
+  inserted (cts-2); at global route (route-1, 0 overflow) setup was +2.65 ps
+  and hold met after 3,989 more buffers, almost all on scan inputs;
 - skew within the divided clocks and at the crossings: 100 to 130 ps in the
   project's clock report against 80 ps (cts-2, estimated wires);
 - static IR drop: only an estimate on the placed design (place-1);
-- detailed routing, antennas, fill, GDS, DRC, LVS, power and the signed IR
-  drop: not run;
+- detailed routing, fill, GDS, DRC, LVS, power and the signed IR drop: not
+  reached;
 - the scan shift simulation has run on a placed netlist only.
 
 ## Targets
