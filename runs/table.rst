@@ -14,7 +14,11 @@ place-2    4e5f847 placement       +72.1     0          \-          0        \- 
 cts-1      8215101 clock tree      -586.7    -849,024   \-          \-       \-    \-      cts_1.rst (stock tree, stopped)
 cts-2      8215101 clock tree      +1.1      0          -42.9       \-       \-    11,173  cts_2.rst
 route-1    8215101 global route    +2.6      0          met         0        \-    \-      route_1.rst (stopped in metrics)
+route-2    8215101 global route    +3.2      0          met         0        \-    \-      route_2.rst (detailed route running)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered
-clock pairs; hold is before repair, which the clock tree stage does.
+clock pairs; hold is before repair, which the clock tree stage does. From the
+clock tree on, slack is the flow's own figure after repair, with both corners
+loaded and propagated clocks, and "met" means that hold repair met its 20 ps
+margin everywhere.
