@@ -24,8 +24,10 @@ project's clock report fails on skew. Global routing has run (route-1);
 detailed routing, GDS and the whole `signoff run` have not been reached, so there is no `signoff/pending`
 list yet; the open items are:
 
-- hold after the tree: -42.9 ps at one register, with 10,422 hold buffers
-  inserted (cts-2); at global route (route-1, 0 overflow) setup was +2.65 ps
+- hold after the tree: -42.9 ps at one register; the tree database holds
+  20,342 hold buffers (the tool's message counts only its last pass, 10,422),
+  about 10,000 of them on scan inputs, far above the plan's 3,433 to 7,785
+  (cts-2); at global route (route-1, 0 overflow) setup was +2.65 ps
   and hold met after 3,989 more buffers, almost all on scan inputs;
 - skew within the divided clocks and at the crossings: 100 to 130 ps in the
   project's clock report against 80 ps (cts-2, estimated wires);
