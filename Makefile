@@ -19,8 +19,8 @@ HOOKS := flow/hooks
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc flow/config.mk
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/checks.tcl \
   $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
-PLACE_INPUTS := flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
-CTS_INPUTS := $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
+PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
+CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 

@@ -57,30 +57,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/hooks/post_pdn.tcl
 
-# PLACEMENT
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_place.tcl
-# Hold is repaired with 20 ps to spare, about what the flow's slack and
-# sign-off's differ by with both corners loaded.
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
-
-# CLOCK TREE
-# LVT BUFx12 throughout. Leaf clusters of 20 sinks within 40 um took clk_h skew
-# from 88 to 67 ps against the stock clustering (run cts-2). The root is
-# rebuilt and padded and the SRAMs are tapped by flow/cts.tcl from the post
-# hook.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40
-
-# Port budgets count from the built tree, so timing is repaired in the hook
-# after the constraints are read again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
+# Placement and clock tree settings stand in files of their own, so that a
+# change there reruns the flow from that stage, not from synthesis.
+include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -9,6 +9,7 @@ from pathlib import Path
 
 INSERTION_PS = {"clk_core": (300, 350), "clk_h": (360, 420), "clk_q": (360, 420)}
 SKEW_PS = 80
+CLOCK_GENERATORS = ("u_clock_reset.u_divider.",)
 CORNERS = ("slow", "fast")        # SS and FF, as the flow's CORNERS
 
 # Insertion, skew and setup are targets at SS. Hold is judged at both corners,
@@ -126,7 +127,7 @@ def run_session(odb, sdc, spef, libraries, pairs, log):
 
 def parse(output, log):
     # Latencies come in seconds, slack and slew in the session's time unit.
-    sinks, crossings, slacks, slews = {}, set(), {}, {}
+    sinks, crossings, slacks, slews, generators = {}, set(), {}, {}, {}
     unit = re.search(r"^UNIT (\S+)$", output, re.M)
     if not unit:
         fail(f"no time unit in {log}")
@@ -138,7 +139,13 @@ def parse(output, log):
         words = line.split()
         try:
             if line.startswith("SINK "):
-                sinks.setdefault(words[1], {})[words[2].rsplit("/", 1)[0]] = float(words[3]) * 1e12
+                register = words[2].rsplit("/", 1)[0]
+                # The divider's two flops generate clk_h and clk_q: they stand
+                # at the root of the divided trees, not among clk_core's sinks.
+                if any(register.startswith(prefix) for prefix in CLOCK_GENERATORS):
+                    generators[register] = float(words[3]) * 1e12
+                    continue
+                sinks.setdefault(words[1], {})[register] = float(words[3]) * 1e12
             elif line.startswith("CROSS "):
                 crossings.add((words[1], words[2], words[3].rsplit("/", 1)[0], words[4].rsplit("/", 1)[0]))
             elif line.startswith("SLACK "):
@@ -147,6 +154,8 @@ def parse(output, log):
                 slews[words[1]] = float(words[2]) * scale
         except (IndexError, ValueError):
             fail(f"cannot parse '{line}' in {log}")
+    for register, arrival in sorted(generators.items()):
+        print(f"clock generator {register}: clock pin at {arrival:.0f} ps")
     return sinks, crossings, slacks, slews
 
 
