@@ -24,7 +24,7 @@ CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tc
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
-.PHONY: all synth floorplan place cts route final views signoff ci model ir-estimate clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff ci model ir-estimate power-sources clean FORCE
 all: final
 
 # A stage runs again only when the hash of its inputs changes. The hash file is
@@ -122,7 +122,13 @@ signoff: views
 	python3 scripts/vt_share.py --start $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
 	  --work $(WORK_HOME)/vt_share || status=1; \
 	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --out signoff/$(DESIGN).power.toml --check || status=1; \
 	exit $$status
+
+# The feed points follow the M9 straps, so they are written again whenever the
+# grid changes. make signoff fails while they differ from the routed grid.
+power-sources: floorplan
+	python3 scripts/power_sources.py --odb $(RESULTS)/2_floorplan.odb --out signoff/$(DESIGN).power.toml
 
 # Landing checks: the design and bench checks, the flow through placement
 # with its own stops, the early sign-off on the placed database and the

@@ -1,4 +1,4 @@
-include = "signoff/jihlava_nfc.limits.toml"
+include = ["signoff/jihlava_nfc.limits.toml", "signoff/jihlava_nfc.power.toml"]
 design = "design.json"
 patience = 4
 
