@@ -528,7 +528,9 @@ run                   checks
 +test=paced           no PHY port waits at the NV-DDR3 pace
 +test=directed        each operation alone, completion delay of page reads
 +test=errors          CRC mismatch, uncorrectable codeword, AXI error responses,
-                      two pending host read errors on one channel
+                      two pending host read errors on one channel, descriptor
+                      fetch errors, two pending data write errors on one
+                      channel
 +test=divider         alignment pulse from every phase and on aligned dividers,
                       then register accesses with every clock on scan_clk
 +test=reset_alone     each reset alone in mid-traffic, at its minimum length
@@ -545,8 +547,12 @@ run                   checks
 Each finding of the design review names the run that covers it (the Jihlava-NFC
 design review).
 
-The sign-off mutant check at commit 1cc4315 caught 28 of 30 mutants over all
-modules and 17 of 20 in control logic. These survive, and are weaknesses of
+The last sign-off mutant check ran as
+``signoff run signoff/jihlava_nfc.toml --only bench,mutants`` on the working
+tree above commit 4433aec, with the testbench changes for descriptor fetch
+errors and pending data write errors not yet committed. It caught 28 of 30
+mutants over all modules and 19 of 20 in control logic, after one control
+mutant was proved equivalent and replaced. These survive, and are weaknesses of
 the bench that we list rather than hide:
 
 * the descriptor cache's SRAM enable stuck at 1, which only adds reads whose
@@ -556,11 +562,7 @@ the bench that we list rather than hide:
   PHY that keeps to the interface does so, because a DOUT word is sent only
   with a buffer reserved;
 * the receive lane's busy term for its clock gate, which only matters for a
-  codec that sends more beats than the stated counts;
-* a descriptor fetch error (RRESP), which no run injects yet;
-* the second pending data write error of one channel, which needs two page
-  reads of one channel with write errors pending at once, and no short run
-  reaches it.
+  codec that sends more beats than the stated counts.
 
 Figures to be measured
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -46,6 +46,9 @@ module host_memory
   bit hold_w = 1'b0;                    // wready low
   bit hold_aw = 1'b0;                   // awready low
   bit hold_w_on_record = 1'b0;          // set hold_w when the next record address is taken
+  bit hold_b = 1'b0;                    // no B response
+  bit hold_b_armed = 1'b0;              // set hold_b when the response of the burst holding hold_b_at is next
+  logic [63:0] hold_b_at = '0;
 
   // STORAGE
   logic [127:0] lines [logic [59:0]];
@@ -59,6 +62,7 @@ module host_memory
     int bursts;
     int responses;
     int bytes_written;
+    int fetches;
   } region_t;
   region_t regions [$];
 
@@ -102,6 +106,8 @@ module host_memory
     logic [1:0] resp;
     longint ready_cycle;
     int region;
+    logic [63:0] first;
+    logic [63:0] after;
   } response_t;
   response_t responses [$];
 
@@ -122,6 +128,7 @@ module host_memory
   int read_bursts = 0;
   int write_bursts = 0;
   int error_responses = 0;
+  realtime error_response_time = 0.0;   // last B handshake with an error
   int data_beats = 0;
 
   // reset state of the clk_h domain as seen at the port
@@ -235,6 +242,7 @@ module host_memory
     region.bursts = 0;
     region.responses = 0;
     region.bytes_written = 0;
+    region.fetches = 0;
     regions.push_back(region);
     return regions.size() - 1;
   endfunction
@@ -274,6 +282,23 @@ module host_memory
     index = find_owner_region(owner, REGION_DEST);
     if (index < 0) return 0;
     return regions[index].bytes_written;
+  endfunction
+
+  function automatic int descriptor_fetches(int owner);
+    int index;
+    index = find_owner_region(owner, REGION_DESC);
+    if (index < 0) return 0;
+    return regions[index].fetches;
+  endfunction
+
+  // Error responses that wait in the B queue, given or not.
+  function automatic int queued_errors();
+    int count;
+    count = 0;
+    for (int index = 0; index < responses.size(); index++) begin
+      if (responses[index].resp != 2'b00) count++;
+    end
+    return count;
   endfunction
 
   function automatic void add_injection(logic [63:0] base, logic [63:0] size, bit write, logic [1:0] resp, int count);
@@ -342,6 +367,7 @@ module host_memory
       if (arid != 3'(4 + regions[region].channel))
         fail($sformatf("descriptor fetch at %h of channel %0d with ARID %0d", araddr, regions[region].channel, arid));
       fetch_count[regions[region].channel]++;
+      regions[region].fetches++;
       last_fetch_addr[regions[region].channel] = araddr;
     end else if (regions[region].kind == REGION_SOURCE) begin
       if (arid != 3'd0) fail($sformatf("host data read at %h with ARID %0d", araddr, arid));
@@ -466,6 +492,8 @@ module host_memory
       response.resp = writes[0].resp;
       response.ready_cycle = cycle + longint'(latency_cycles);
       response.region = writes[0].record ? -1 : region;
+      response.first = writes[0].addr;
+      response.after = writes[0].addr + 64'(writes[0].length + 1) * 64'd16;
       responses.push_back(response);
       if (writes[0].flushed) flushed_open--;
       writes.pop_front();
@@ -624,10 +652,16 @@ module host_memory
       // B channel, in order
       if (bvalid && bready) begin
         if (responses[0].region >= 0) regions[responses[0].region].responses++;
+        if (bresp != 2'b00) error_response_time = $realtime;
         responses.pop_front();
       end
       if (!bvalid || bready) begin
-        if (responses.size() > 0 && responses[0].ready_cycle <= cycle) begin
+        if (hold_b_armed && responses.size() > 0 && hold_b_at >= responses[0].first && hold_b_at < responses[0].after)
+        begin
+          hold_b = 1'b1;
+          hold_b_armed = 1'b0;
+        end
+        if (responses.size() > 0 && responses[0].ready_cycle <= cycle && !hold_b) begin
           bvalid_drive <= 1'b1;
           bid_drive <= responses[0].id;
           bresp_drive <= responses[0].resp;

@@ -1041,13 +1041,14 @@ module jihlava_nfc_tb;
 
         firmware.start_channel(channel, 2'b10, 1'b0);
         sb.add(channel, OPCODE_READ, 2, make_row(48 + channel, 2, 0), 1'b0, id);
-        sb.inject_write_error(id, channel == 0 ? 2'b10 : 2'b11);
+        sb.inject_write_error(id, channel == 0 ? 2'b10 : 2'b11, 5000);
         firmware.ring(channel);
         firmware.wait_irq(channel, 30000.0);
         firmware.wait_settled(channel, 30000.0);
         firmware.check_quiet(channel);
         expect_halt(channel, CODE_WRITE_ERR);
         firmware.clear_interrupts(channel);
+        if (channel == 0) errors_fetch(channel, 0, 2'b10);
         if (channel == 1) errors_programs(channel);
       end
       2: begin
@@ -1068,6 +1069,7 @@ module jihlava_nfc_tb;
         firmware.check_quiet(channel);
         expect_halt(channel, CODE_READ_ERR);
         firmware.clear_interrupts(channel);
+        errors_fetch(channel, 1, 2'b11);
       end
       default: begin
         firmware.start_channel(channel, 2'b10, 1'b0);
@@ -1116,6 +1118,90 @@ module jihlava_nfc_tb;
     set_phy(channel, 1'b0, 1'b0, 0, 0);
   endtask
 
+  // A descriptor fetch answered with an error while a page read of the same list runs. The channel halts with CODE 5
+  // and ERROR, the read still ends with its own record, and the failed descriptor and the one after it never run.
+  task automatic errors_fetch(input int channel, input int half, input logic [1:0] resp);
+    int running;
+    int failing;
+    int after;
+    firmware.start_channel(channel, 2'b10, 1'b0);
+    sb.add(channel, OPCODE_READ, 1, make_row(46, channel, 0), 1'b0, running);
+    firmware.ring(channel);
+    wait_data_words(channel, 300, 20000.0);
+
+    sb.add(channel, OPCODE_ERASE, 2, make_row(46, channel + 4, 0), 1'b1, failing);
+    sb.add(channel, OPCODE_ERASE, 3, make_row(46, channel + 8, 0), 1'b0, after);
+    sb.inject_fetch_error(failing, half, resp);
+    firmware.ring(channel);
+    firmware.wait_irq(channel, 20000.0);
+    if (sb.descs[running].records != 0) fail($sformatf("channel %0d: the read ended before the fetch error", channel));
+    firmware.expect_reg(channel_register(channel, CH_STATUS), 32'hF3, 32'(CODE_READ_ERR << 4) | 32'h3,
+                        $sformatf("channel %0d STATUS after a descriptor fetch error", channel));
+
+    firmware.wait_record(running, 30000.0);
+    firmware.wait_settled(channel, 30000.0);
+    fabric_cycles(500);
+    firmware.check_quiet(channel);
+    firmware.expect_reg(channel_register(channel, CH_STATUS), 32'hF3, 32'(CODE_READ_ERR << 4) | 32'h3,
+                        $sformatf("channel %0d STATUS after the running read's record", channel));
+    firmware.expect_reg(channel_register(channel, CH_COUNTS), 32'hFFFF, 32'd3,
+                        $sformatf("channel %0d AVAIL after a descriptor fetch error", channel));
+    if (memory.descriptor_fetches(after) != 0)
+      fail($sformatf("channel %0d fetched descriptor %h after a fetch error had halted it", channel,
+                     sb.descs[after].addr));
+    firmware.clear_interrupts(channel);
+  endtask
+
+  // Two page reads of one list under HOLD, each with a failed data write, both errors waiting for their records at
+  // once. The memory holds the response of the first read's last burst until the second read's failed burst waits
+  // behind it. Erases on channels 0 and 1 end meanwhile, so their records queue ahead of the first read's and the
+  // first read's record is still waiting when the second error arrives.
+  task automatic errors_pending_writes(input int channel);
+    int first;
+    int second;
+    int erases [2];
+    realtime start;
+    firmware.start_channel(channel, 2'b10, 1'b1);
+    sb.add(channel, OPCODE_READ, 0, make_row(47, channel, 1), 1'b0, first);
+    sb.inject_write_error(first, 2'b10, 5000);
+    sb.add(channel, OPCODE_READ, 1, make_row(47, channel + 4, 1), 1'b0, second);
+    sb.inject_write_error(second, 2'b11, 0);
+    memory.hold_b_at = sb.descs[first].host + 64'(PAGE_USER_BYTES - 1);
+    memory.hold_b_armed = 1'b1;
+    firmware.ring(channel);
+
+    start = $realtime;
+    while (!memory.hold_b || memory.queued_errors() == 0) begin
+      if ($realtime - start > 40000.0) fail("the second read's failed write never queued behind the first read's");
+      @(posedge fabric_clk);
+    end
+    for (int index = 0; index < 2; index++) begin
+      firmware.start_channel(index, 2'b00, 1'b0);
+      sb.add(index, OPCODE_ERASE, 2, make_row(47, index + 8, 0), 1'b0, erases[index]);
+      firmware.ring(index);
+    end
+    start = $realtime;
+    while (!sb.descs[erases[0]].executed || !sb.descs[erases[1]].executed) begin
+      if ($realtime - start > 20000.0) fail("the erases did not end while the write responses were held");
+      @(posedge fabric_clk);
+    end
+    fabric_cycles(100);
+    memory.hold_b = 1'b0;
+
+    firmware.wait_record(second, 40000.0);
+    settle_all(20000.0);
+    firmware.check_quiet(channel);
+    firmware.check_quiet(0);
+    firmware.check_quiet(1);
+    expect_halt(channel, CODE_WRITE_ERR);
+    if (sb.descs[first].first_code != CODE_WRITE_ERR || sb.descs[second].first_code != CODE_WRITE_ERR)
+      fail($sformatf("reads with pending write errors ended with CODE %0d and %0d, not 4 and 4",
+                     sb.descs[first].first_code, sb.descs[second].first_code));
+    note($sformatf("second read's write error answered %0d clk_h cycles before the first read's record address",
+                   int'((sb.descs[first].address_time - memory.error_response_time) / (2.0 * period_ns))));
+    firmware.clear_interrupts(channel);
+  endtask
+
   task automatic test_errors();
     fork
       errors_channel(0);
@@ -1123,6 +1209,7 @@ module jihlava_nfc_tb;
       errors_channel(2);
       errors_channel(3);
     join
+    errors_pending_writes(3);
   endtask
 
   // DIVIDER ALIGNMENT

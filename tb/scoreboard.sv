@@ -22,6 +22,7 @@ module scoreboard
     bit executed;
     bit may_run;                        // its operation may run although the record does not say so
     bit expect_second;                  // a data write error gives a second record with CODE 4
+    bit fetch_error;                    // its fetch is answered with an error: no record, no operation
     logic [7:0] crc_mask;
     logic [7:0] uncorr_mask;
     logic [7:0] corrupt;
@@ -29,6 +30,7 @@ module scoreboard
     bit bound;
     int first_code;
     realtime record_time;
+    realtime address_time;              // its first record address on AW
   } desc_t;
   desc_t descs [$];
 
@@ -176,6 +178,7 @@ module scoreboard
     desc.executed = 1'b0;
     desc.may_run = 1'b0;
     desc.expect_second = 1'b0;
+    desc.fetch_error = 1'b0;
     desc.crc_mask = '0;
     desc.uncorr_mask = '0;
     desc.corrupt = '0;
@@ -183,6 +186,7 @@ module scoreboard
     desc.bound = 1'b0;
     desc.first_code = -1;
     desc.record_time = 0.0;
+    desc.address_time = 0.0;
 
     if (opcode == OPCODE_READ || opcode == OPCODE_PROGRAM) begin
       desc.host = next_data + 64'($urandom_range(0, 47));
@@ -356,9 +360,20 @@ module scoreboard
     jihlava_nfc_tb.codec.inject(user_word(descs[id].page, codeword, 0), 1);
   endfunction
 
-  function automatic void inject_write_error(int id, logic [1:0] resp);
-    jihlava_nfc_tb.memory.add_injection(descs[id].host + 64'd5000, 64'd1, 1'b1, resp, 1);
+  function automatic void inject_write_error(int id, logic [1:0] resp, int offset);
+    jihlava_nfc_tb.memory.add_injection(descs[id].host + 64'(offset), 64'd1, 1'b1, resp, 1);
     descs[id].expect_second = 1'b1;
+  endfunction
+
+  // The fetch of one half of the descriptor fails. The channel halts with CODE 5 and ERROR before anything rung
+  // with it can run, so the halt is expected from here on.
+  function automatic void inject_fetch_error(int id, int half, logic [1:0] resp);
+    int channel;
+    channel = descs[id].channel;
+    jihlava_nfc_tb.memory.add_injection(descs[id].addr + 64'(16 * half), 64'd16, 1'b0, resp, 1);
+    descs[id].fetch_error = 1'b1;
+    halted[channel] = 1'b1;
+    int_expected[channel][1] = 1'b1;
   endfunction
 
   function automatic void inject_read_error(int id);
@@ -413,6 +428,7 @@ module scoreboard
     if (!desc_by_addr.exists(addr)) return;
     id = desc_by_addr[addr];
     if (descs[id].records > 0) return;
+    descs[id].address_time = $realtime;
     if (descs[id].hold && descs[id].opcode == OPCODE_READ) begin
       if (jihlava_nfc_tb.memory.writes_unanswered(id) != 0 ||
           jihlava_nfc_tb.memory.bytes_written(id) < PAGE_USER_BYTES)
@@ -446,6 +462,10 @@ module scoreboard
     id = desc_by_addr[addr];
     code = int'(data[7:4]);
     seq = data[31:16];
+    if (descs[id].fetch_error) begin
+      fail($sformatf("record (CODE %0d) for descriptor %h, whose fetch was answered with an error", code, addr));
+      return;
+    end
     if (late) begin
       if (descs[id].records != 0 || !data[15]) fail($sformatf("late record of %h is not its first", addr));
       descs[id].records = 1;
@@ -495,6 +515,9 @@ module scoreboard
       halt(channel);
       return;
     end
+    // under HOLD the record waits for every data response, so it carries the error itself
+    if (descs[id].expect_second && descs[id].hold)
+      fail($sformatf("record of %h under HOLD has CODE %0d although a data write of its page failed", addr, code));
     if (code != descs[id].code && code != descs[id].alt_code)
       fail($sformatf("record of %h (opcode %0d, row %h) has CODE %0d, expected %0d", addr, descs[id].opcode,
                      descs[id].row, code, descs[id].code));
@@ -573,6 +596,9 @@ module scoreboard
       id = list[channel][pos];
       if (descs[id].closed) continue;
       if (descs[id].opcode == kind && descs[id].ce == ce && descs[id].row == row && !descs[id].executed) begin
+        if (descs[id].fetch_error)
+          fail($sformatf("channel %0d ran descriptor %h, whose fetch was answered with an error", channel,
+                         descs[id].addr));
         descs[id].executed = 1'b1;
         exec_pos[channel] = pos + 1;
         if (failed != (descs[id].code == CODE_NAND_FAIL) && !descs[id].may_run)
