@@ -548,9 +548,8 @@ Each finding of the design review names the run that covers it (the Jihlava-NFC
 design review).
 
 The last sign-off mutant check ran as
-``signoff run signoff/jihlava_nfc.toml --only bench,mutants`` on the working
-tree above commit 4433aec, with the testbench changes for descriptor fetch
-errors and pending data write errors not yet committed. It caught 28 of 30
+``signoff run signoff/jihlava_nfc.toml --only bench,mutants`` on the RTL and
+testbench of commit 58f657e. It caught 28 of 30
 mutants over all modules and 19 of 20 in control logic, after one control
 mutant was proved equivalent and replaced. These survive, and are weaknesses of
 the bench that we list rather than hide:
