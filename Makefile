@@ -24,7 +24,7 @@ CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tc
 ROUTE_INPUTS :=
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
-.PHONY: all synth floorplan place cts route final views signoff ci model ir-estimate power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources clean FORCE
 all: final
 
 # A stage runs again only when the hash of its inputs changes. The hash file is
@@ -92,6 +92,11 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
 	$(ORFS) do-gds
 	touch $@
 
+# The routed picture shows M2 to M9 of the final GDS.
+layout-image: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(WORK_HOME)/layout.png
+
 # Timing views are written one corner a session, since with both corners
 # loaded the fast view takes the slow clock-to-output.
 views: $(STAMPS)/views.done
@@ -109,7 +114,7 @@ $(STAMPS)/views.done: $(STAMPS)/final.done
 # fails if any of them failed.
 MACRO_MODEL := tb/models/fakeram7_64x256.sv
 
-signoff: views
+signoff: views layout-image
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \

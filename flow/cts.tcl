@@ -123,6 +123,93 @@ proc pad_root {mux clock target} {
   puts [format "cts: %s padded with %d buffers to %.0f ps" $clock $count $mean]
 }
 
+
+# LEAF BALANCING
+# The tree builder balances gated against free branches coarsely. In run
+# full-1 channel 3's gated clk_q tree came out 60 ps ahead of the ungated
+# clk_q leaves in the north, for 92 ps of clk_q skew. A sink group that starts
+# more than LEAF_WINDOW ahead of its clock's latest sink gets delay buffers in
+# series, ahead of the root padding. A leaf buffer or clock gate that drives only sinks is delayed at its
+# clock input; sinks hung on a buffer that also drives the tree get a chain of
+# their own.
+set ::leaf_window 60
+proc sink_groups {clock} {
+  set groups {}
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend groups [$driver getInst] [list $iterm [expr {[dict get $corners slow] * 1e12}]]
+  }
+  return $groups
+}
+
+proc insert_pad_chain {net loads count anchor name} {
+  set block [ord::get_db_block]
+  lassign [$anchor getLocation] x y
+  set width [$::clock_pad_cell getWidth]
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $::clock_pad_cell "${name}_$index"]
+    set pad_net [odb::dbNet_create $block "${name}_${index}_net"]
+    $pad_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm connect $pad_net
+    }
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation [expr {$x - ($index + 1) * $width}] $y
+    $pad setPlacementStatus PLACED
+    set loads [list [$pad findITerm A]]
+  }
+}
+
+proc balance_leaves {clock} {
+  set step 18
+  set padded 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set groups [sink_groups $clock]
+    set latest 0
+    dict for {driver sinks} $groups {
+      foreach sink $sinks {
+        set latest [expr {max($latest, [lindex $sink 1])}]
+      }
+    }
+    set changed 0
+    dict for {driver sinks} $groups {
+      set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+      set deficit [expr {$latest - $::leaf_window - $earliest}]
+      if {$deficit <= 0} continue
+      set count [expr {int(ceil($deficit / $step))}]
+      set name "clkleaf_${clock}_${pass}_[incr padded]"
+      set output [[lindex $sinks 0 0] getNet]
+      if {[string match clkbuf_leaf_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        insert_pad_chain [$input getNet] [list $input] $count $driver $name
+      } else {
+        set loads {}
+        foreach sink $sinks {
+          if {[lindex $sink 1] < $latest - $::leaf_window} {
+            lappend loads [lindex $sink 0]
+          }
+        }
+        insert_pad_chain $output $loads $count $driver $name
+      }
+      set changed 1
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set step [expr {$step * 0.8}]
+  }
+  puts "cts: $clock leaves balanced with $padded delay chains"
+}
+
+foreach clock {clk_core clk_h clk_q} {
+  balance_leaves $clock
+}
+report_insertion "leaves balanced"
+
 pad_root u_mux_c clk_core 340
 pad_root u_mux_h clk_h 375
 pad_root u_mux_q clk_q 375
@@ -136,7 +223,7 @@ set tree_pins {}
 foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
   set root_net [[$block findInst u_clock_reset.$mux.u_cell] findITerm Y]
   foreach inst [root_buffers [$root_net getNet]] {
-    if {[string match clkpad_* [$inst getName]]} continue
+    if {[string match clkpad_* [$inst getName]] || [string match clkleaf_* [$inst getName]]} continue
     set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/Y"] vertices] 0] rise 1]
     lappend tree_pins [list $clock $inst [expr {[dict get $times $clock slow] * 1e12}]]
   }

@@ -2,10 +2,14 @@ include = ["signoff/jihlava_nfc.limits.toml", "signoff/jihlava_nfc.power.toml"]
 design = "design.json"
 patience = 4
 
+# A second flow folder is judged with -D work=FOLDER.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/jihlava_nfc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jihlava_nfc/base/6_final.odb"
-gds = "build/flow/results/asap7/jihlava_nfc/base/6_final.gds"
+synth = "$work/results/asap7/jihlava_nfc/base/1_2_yosys.v"
+odb = "$work/results/asap7/jihlava_nfc/base/6_final.odb"
+gds = "$work/results/asap7/jihlava_nfc/base/6_final.gds"
 
 [[mode]]
 name = "func"
