@@ -126,7 +126,7 @@ signoff: views layout-image
 	  --work $(WORK_HOME)/clock_report || status=1; \
 	python3 scripts/vt_share.py --start $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
 	  --work $(WORK_HOME)/vt_share || status=1; \
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --routed || status=1; \
 	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --out signoff/$(DESIGN).power.toml --check || status=1; \
 	exit $$status
 

@@ -115,8 +115,8 @@ The chip's supply bumps over the block form a checkerboard of VDD and VSS at
 40.5 um in both directions, centered on the die, each on a 16 um pad of the
 chip's top metal. Each column lies midway between a VDD strap and the VSS strap
 to its right, so a strap of each rail lies wholly under every pad. A pad feeds
-the M9 strap of its own rail at three points 5 um apart. On the 288.36 x
-146.34 um die that gives three rows of seven bumps, 11 on VDD and 10 on VSS.
+the M9 strap of its own rail at three points 5 um apart. On the 288.47 x
+146.07 um die that gives three rows of seven bumps, 11 on VDD and 10 on VSS.
 The sign-off feed points are generated from this rule and the routed grid.
 
 The block is held to 2% static IR drop on each rail at SS. That is the block's

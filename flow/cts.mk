@@ -22,3 +22,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
 # a scan flop's clock-to-output at FF is about 25 ps.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# The repair after global routing fixes slew 15% inside Liberty's limit. At no
+# margin, 39 pins of high-fanout placement buffers were over the 320 ps limit
+# on extracted wires (run full-1).
+export SLEW_MARGIN = 15

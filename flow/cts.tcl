@@ -62,10 +62,20 @@ foreach inst $buffers {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
+# One buffer stays at the port, since sign-off wants a buffer between every
+# port and its logic.
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkroot_port_buffer]
+set root_net [odb::dbNet_create $block clkroot_port_net]
+$root_net setSigType CLOCK
 foreach iterm $root_sinks {
-  $iterm connect $port_net
+  $iterm connect $root_net
 }
-puts "cts: [llength $buffers] buffers removed between clk_core and [llength $root_sinks] root pins"
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+lassign [dict get $::clock_root_locations u_clock_reset.u_mux_c.u_cell] x y
+$port_buffer setLocation [expr {$x - [[$port_buffer getMaster] getWidth]}] $y
+$port_buffer setPlacementStatus PLACED
+puts "cts: [llength $buffers] buffers removed between clk_core and [llength $root_sinks] root pins, one port buffer added"
 
 # The muxes and divider flops go back beside the clock pin, and the first
 # buffer of each tree goes with its mux to drive the trunk.
@@ -127,18 +137,22 @@ proc pad_root {mux clock target} {
 # LEAF BALANCING
 # The tree builder balances gated against free branches coarsely. In run
 # full-1 channel 3's gated clk_q tree came out 60 ps ahead of the ungated
-# clk_q leaves in the north, for 92 ps of clk_q skew. A sink group that starts
-# more than LEAF_WINDOW ahead of its clock's latest sink gets delay buffers in
-# series, ahead of the root padding. A leaf buffer or clock gate that drives only sinks is delayed at its
-# clock input; sinks hung on a buffer that also drives the tree get a chain of
+# clk_q leaves in the north, for 101 ps of routed clk_q skew, and crossing
+# skew reached 98 ps. A sink group that starts more than 40 ps ahead of its
+# clock's latest sink gets delay buffers in series, ahead of the root padding.
+# With each clock inside 40 ps, the padded means of 340 and 375 ps leave
+# about 75 ps between the earliest clk_core and the latest divided sink. A
+# leaf buffer or clock gate that drives only sinks is delayed at its clock
+# input. Sinks hung on a buffer that also drives the tree get a chain of
 # their own.
-set ::leaf_window 60
+set ::leaf_window 40
 proc sink_groups {clock} {
   set groups {}
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[string match u_clock_reset.u_divider.* [[$iterm getInst] getName]]} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     dict lappend groups [$driver getInst] [list $iterm [expr {[dict get $corners slow] * 1e12}]]
@@ -213,6 +227,31 @@ report_insertion "leaves balanced"
 pad_root u_mux_c clk_core 340
 pad_root u_mux_h clk_h 375
 pad_root u_mux_q clk_q 375
+
+# SHIFT-MODE ROOTS
+# In shift mode scan_clk reaches the divided clocks' muxes without the divider
+# flop, so those trees ran about 50 ps earlier against clk_core than in
+# functional mode, and hold from clk_q flops into the page buffers failed
+# there (run full-1, -13 ps at FF). The scan_clk input of each divided mux is
+# delayed by the functional difference between its root and clk_core's.
+proc root_arrival {mux clock} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins u_clock_reset.$mux.u_cell/Y] vertices] 0] rise 1]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+set core_root [root_arrival u_mux_c clk_core]
+foreach {mux clock} {u_mux_h clk_h u_mux_q clk_q} {
+  set difference [expr {[root_arrival $mux $clock] - $core_root}]
+  set count [expr {max(0, int(round($difference / 18.0)))}]
+  if {$count > 6} {
+    utl::error FLW 9025 "$clock root is [format %.0f $difference] ps behind clk_core's"
+  }
+  set mux_inst [$block findInst u_clock_reset.$mux.u_cell]
+  set scan_pin [$mux_inst findITerm B1]
+  if {$count > 0} {
+    insert_pad_chain [$scan_pin getNet] [list $scan_pin] $count $mux_inst clkscan_$clock
+  }
+  puts [format "cts: %s root %.0f ps behind clk_core's, %d buffers on its scan_clk input" $clock $difference $count]
+}
 
 # SRAM CLOCK TAPS
 # Each macro clock pin is hung on the output of the ungated tree buffer nearby

@@ -11,6 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # an M6 strap of its own net. The M8 straps of one net are 16.2 um apart, three
 # M6 pitches, and each VSS strap lies over the M6 pair after its VDD strap's
 # pair. The M9 straps are the block's supply pins and carry the feed points.
+# At 1.6 um the M8 and M9 straps left 3.3% of static drop between the bumps
+# (run full-1); 4.0 um on M8 and 6.0 um on M9 gave 1.7% and 1.8% on the same
+# routed design.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +25,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # is built, so that it places the M6 to M8 via stacks; they are cut back to
 # the via landings below.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.184 -pitch 16.2 -offset 5.257
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.5 -pitch 16.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 4.0 -spacing 1.784 -pitch 16.2 -offset 4.057
+add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 2.1 -pitch 16.2 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

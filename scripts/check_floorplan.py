@@ -93,7 +93,7 @@ def pin_side(inst):
     return "east" if sum(xs) / len(xs) > (box.xMin() + box.xMax()) / 2 else "west"
 
 
-def check_utilization(block, dbu, target):
+def check_utilization(block, dbu, target, judged):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
     area = 0.0
@@ -102,6 +102,9 @@ def check_utilization(block, dbu, target):
         if master.getType() in ("CORE", "BLOCK"):
             area += master.getWidth() * master.getHeight() / dbu / dbu
     figure = 100 * area / core_area
+    if not judged:
+        print(f"utilization: {figure:.2f}% of {core_area:.0f} um2 (the {target:.0f}% target is the starting figure)")
+        return
     print(f"utilization: {figure:.2f}% of {core_area:.0f} um2 (target {target:.0f}%, tolerance {UTILIZATION_TOLERANCE_PCT} points)")
     check(abs(figure - target) <= UTILIZATION_TOLERANCE_PCT, f"utilization {figure:.2f}% is not within "
           f"{UTILIZATION_TOLERANCE_PCT} points of {target:.0f}%")
@@ -333,12 +336,13 @@ def check_layers(block, config):
                     power_layers.add(layer.getName())
         wire = net.getWire()
         if wire is not None and not power:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            operation = decoder.next()
+            while operation != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
                 check(layer is None or layer.getRoutingLevel() <= high, f"net {net.getName()} is routed on {layer.getName()}")
+                operation = decoder.next()
     check(set(POWER_LAYERS) <= power_layers, f"the grid has straps on {sorted(power_layers)}, the plan on M8 and M9")
     print(f"layers: signals {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}, grid above on {sorted(power_layers)}")
 
@@ -350,6 +354,8 @@ def main():
     source.add_argument("--def", dest="def_file", type=Path, help="DEF, read with the kit's LEFs")
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
     parser.add_argument("--floorplan", type=Path, default=Path("flow/floorplan.py"))
+    parser.add_argument("--routed", action="store_true",
+                        help="a database after the tree: utilization is printed, not judged")
     args = parser.parse_args()
 
     config = settings(args.config, ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"))
@@ -358,7 +364,7 @@ def main():
     block = load(args)
     dbu = block.getDbUnitsPerMicron()
 
-    check_utilization(block, dbu, 100 * plan["UTILIZATION"])
+    check_utilization(block, dbu, 100 * plan["UTILIZATION"], not args.routed)
     check_macros(block, dbu, plan["HALO"], plan["BUFFER_CHANNEL"], plan["CACHE_CHANNEL"])
     check_pins(block, dbu)
     check_chains(block)

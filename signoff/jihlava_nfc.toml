@@ -1,10 +1,12 @@
-include = ["signoff/jihlava_nfc.limits.toml", "signoff/jihlava_nfc.power.toml"]
+include = ["signoff/jihlava_nfc.limits.toml", "$power"]
 design = "design.json"
 patience = 4
 
-# A second flow folder is judged with -D work=FOLDER.
+# A second flow folder is judged with -D work=FOLDER, and its own feed points
+# with -D power=FILE.
 [vars]
 work = "build/flow"
+power = "signoff/jihlava_nfc.power.toml"
 
 [files]
 synth = "$work/results/asap7/jihlava_nfc/base/1_2_yosys.v"
@@ -37,6 +39,64 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+# The interface fixes these fields (Jihlava-NFC interface, AXI4 master,
+# AHB-Lite slave and PHY word kinds).
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "every burst starts on a 16-byte beat"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts are at most 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_awid"]
+reason = "every burst is INCR of 16-byte beats, and every write uses AWID 0"
+
+[[allow]]
+what = "constant_output"
+names = ["phy0_tx_kind[2]", "phy1_tx_kind[2]", "phy2_tx_kind[2]", "phy3_tx_kind[2]"]
+reason = "word kinds 4 to 7 are never sent"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "the AHB slave takes word accesses only"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",
+         "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+         "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+         "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the fabric decodes the block's 4 KB window, and address bits 31:12 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hsize"]
+reason = "burst and protection are ignored, and every access is taken as a word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid"]
+reason = "every write uses AWID 0, so BID carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "only bit 1 tells an error (SLVERR, DECERR) from OKAY and EXOKAY"
 
 # PORT BUDGETS THAT THE LOCKED LIMITS LEAVE OPEN
 # These are the specification's own figures: interrupts with the other clk_h
