@@ -563,17 +563,26 @@ the bench that we list rather than hide:
 * the receive lane's busy term for its clock gate, which only matters for a
   codec that sends more beats than the stated counts.
 
-Figures to be measured
-~~~~~~~~~~~~~~~~~~~~~~
+Measured figures
+~~~~~~~~~~~~~~~~
 
 ============================================= =================================
-figure                                        run
+figure                                        run record
 ============================================= =================================
-cells by unit, flop counts, cell area          first synthesis
-placed cells, hold buffers, utilization        first placement
-static IR drop on the placed grid              first placement
-insertion and skew per clock and at crossings  first clock tree
-setup and hold slack per pair of clocks        first routed run
-port slack and port register skew              first routed run
+cells by unit, flop counts, cell area          synth-1
+placed cells, utilization                      place-1, place-2
+hold buffers at the tree and global route     cts-2, full-1
+insertion and skew per clock and at crossings  full-1 (routed, SPEF)
+setup and hold slack per pair of clocks        full-1 (routed, SPEF)
+port register skew, power, static IR drop      full-1 (sign-off)
 throughput                                     +test=workload
 ============================================= =================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6b548d6, the RTL of every run from full-1 on. The
+outline is frozen with it: a die of 288.468 x 146.07 um (42,136.5 um2) and a
+core of 284.148 x 141.75 um (40,278.0 um2) at 53.0% starting utilization
+(full-1). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and is recorded here with that reason.

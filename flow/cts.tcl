@@ -106,7 +106,7 @@ proc pad_root {mux clock target} {
   set count 0
   set step 20
   lassign [slow_insertion $clock] mean
-  while {$mean < $target - $step / 2} {
+  while {$mean < $target - 5} {
     if {$count == 12} {
       utl::error FLW 9023 "$clock is still at [format %.0f $mean] ps after 12 pad buffers"
     }
@@ -160,9 +160,12 @@ proc sink_groups {clock} {
   return $groups
 }
 
-proc insert_pad_chain {net loads count anchor name} {
+proc insert_pad_chain {net loads count anchor name {location ""}} {
   set block [ord::get_db_block]
   lassign [$anchor getLocation] x y
+  if {$location ne ""} {
+    lassign $location x y
+  }
   set width [$::clock_pad_cell getWidth]
   for {set index 0} {$index < $count} {incr index} {
     set pad [odb::dbInst_create $block $::clock_pad_cell "${name}_$index"]
@@ -202,13 +205,21 @@ proc balance_leaves {clock} {
         set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
         insert_pad_chain [$input getNet] [list $input] $count $driver $name
       } else {
+        # The chain stands beside its sinks, so that it drives their wires
+        # and the tree buffer only the chain's input.
         set loads {}
+        set x_sum 0
+        set y_sum 0
         foreach sink $sinks {
           if {[lindex $sink 1] < $latest - $::leaf_window} {
             lappend loads [lindex $sink 0]
+            lassign [[[lindex $sink 0] getInst] getLocation] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
           }
         }
-        insert_pad_chain $output $loads $count $driver $name
+        set location [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+        insert_pad_chain $output $loads $count $driver $name $location
       }
       set changed 1
     }
@@ -224,9 +235,14 @@ foreach clock {clk_core clk_h clk_q} {
 }
 report_insertion "leaves balanced"
 
-pad_root u_mux_c clk_core 340
-pad_root u_mux_h clk_h 375
-pad_root u_mux_q clk_q 375
+# The aims are in the flow's estimate. In run full-1 the routed clk_core came
+# out 21 ps under that estimate and the divided clocks within 4 ps of it, so
+# clk_core aims 20 ps higher to land near 340 ps routed, about 25 ps from the
+# divided clocks. A pad buffer is about 20 ps, so a clock within 5 ps of its
+# aim gets none.
+pad_root u_mux_c clk_core 360
+pad_root u_mux_h clk_h 365
+pad_root u_mux_q clk_q 365
 
 # SHIFT-MODE ROOTS
 # In shift mode scan_clk reaches the divided clocks' muxes without the divider
@@ -254,10 +270,15 @@ foreach {mux clock} {u_mux_h clk_h u_mux_q clk_q} {
 }
 
 # SRAM CLOCK TAPS
-# Each macro clock pin is hung on the output of the ungated tree buffer nearby
-# whose arrival is closest to its aim. The page buffers aim 20 ps ahead of the
-# clk_core flops, which covers part of their 50 ps hold without leaving the
-# clk_core window. The descriptor caches are clocked with the clk_h flops.
+# Each macro clock pin gets a BUFx12 of its own beside the ungated tree buffer
+# nearby whose arrival, plus the new buffer's, is closest to its aim. The page
+# buffers aim 20 ps ahead of the clk_core flops, which covers part of their
+# 50 ps hold without leaving the clk_core window. The descriptor caches are
+# clocked with the clk_h flops. Hung straight on a leaf, a macro's pin and
+# wire slowed that leaf's clock edges to 100 ps at TT (run full-1), against
+# 60 ps allowed.
+set sram_driver_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_driver_delay 15
 set tree_pins {}
 foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
   set root_net [[$block findInst u_clock_reset.$mux.u_cell] findITerm Y]
@@ -284,7 +305,7 @@ foreach entry $::sram_clock_pins {
       lassign [$inst getLocation] x y
       set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($micron)}]
       if {$distance > $reach} continue
-      set miss [expr {abs($arrival - $aim)}]
+      set miss [expr {abs($arrival + $sram_driver_delay - $aim)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $inst $arrival $distance]
       }
@@ -295,7 +316,15 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 9024 "no $clock tree buffer for the clock pin of $name"
   }
   lassign $best miss inst arrival distance
-  [$macro findITerm clk] connect [[$inst findITerm Y] getNet]
+  set driver [odb::dbInst_create $block $sram_driver_cell "clksram_[llength [$block getInsts]]"]
+  set driver_net [odb::dbNet_create $block "[$driver getName]_net"]
+  $driver_net setSigType CLOCK
+  [$driver findITerm A] connect [[$inst findITerm Y] getNet]
+  [$driver findITerm Y] connect $driver_net
+  [$macro findITerm clk] connect $driver_net
+  lassign [$inst getLocation] x y
+  $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
   puts [format "cts: %s on %s (%.0f ps at the buffer, aim %.0f ps, %.0f um)" \
     $name [$inst getName] $arrival $aim $distance]
 }

@@ -8,12 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 rails, the stock M5 and M6 straps at 5.4 um, and a mesh of wide M8
 # and M9 straps. M6 and M8 both run horizontally, so every M8 strap lies over
-# an M6 strap of its own net. The M8 straps of one net are 16.2 um apart, three
-# M6 pitches, and each VSS strap lies over the M6 pair after its VDD strap's
-# pair. The M9 straps are the block's supply pins and carry the feed points.
-# At 1.6 um the M8 and M9 straps left 3.3% of static drop between the bumps
-# (run full-1); 4.0 um on M8 and 6.0 um on M9 gave 1.7% and 1.8% on the same
-# routed design.
+# an M6 strap of its own net, and each VSS strap lies over the M6 pair after
+# its VDD strap's pair. The M9 straps are the block's supply pins and carry the feed points.
+# At 1.6 um every 16.2 um the M8 and M9 straps left 3.3% of static drop
+# between the bumps (run full-1), and the straps may be at most 2 um wide. So
+# M8 has a 2 um strap of each net every 10.8 um, over every other M6 strap of
+# its net, and M9 one every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +25,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # is built, so that it places the M6 to M8 via stacks; they are cut back to
 # the via landings below.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 4.0 -spacing 1.784 -pitch 16.2 -offset 4.057
-add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 2.1 -pitch 16.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.057
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

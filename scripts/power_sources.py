@@ -10,10 +10,10 @@ from pathlib import Path
 
 # BUMP PATTERN
 # The integration notes state it: a checkerboard of VDD and VSS bumps at 40.5 um
-# in both directions, centered on the die, each on a 16 um pad. A pad feeds the
-# M9 strap of its own rail that lies under it at three points 5 um apart. The
-# columns are set midway between a VDD strap and the next VSS strap, so that
-# a strap of each rail lies wholly under every pad.
+# in both directions, centered on the die, each on a 16 um pad. A pad feeds
+# every M9 strap of its own rail that lies wholly under it at three points 5 um
+# apart. The columns are set midway between a VDD strap and the next VSS
+# strap.
 BUMP_PITCH_UM = 40.5
 PAD_UM = 16.0
 FEED_OFFSETS_UM = (-5.0, 0.0, 5.0)
@@ -91,14 +91,16 @@ def feed_points(die, straps):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
             x = first_x + column * BUMP_PITCH_UM
             y = first_y + row * BUMP_PITCH_UM
-            box = min(straps[net], key=lambda b: abs((b[0] + b[1]) / 2 - x))
-            center = (box[0] + box[1]) / 2
-            if abs(center - x) + (box[1] - box[0]) / 2 > PAD_UM / 2:
-                fail(f"{net} bump at ({x:.2f}, {y:.2f}) has no {net} strap wholly under its pad (nearest at {center:.2f})")
-            for offset in FEED_OFFSETS_UM:
-                if not box[2] <= y + offset <= box[3]:
-                    fail(f"{net} feed point ({center:.3f}, {y + offset:.3f}) is off its strap")
-                points[net].append((center, y + offset))
+            under = [box for box in straps[net]
+                     if abs((box[0] + box[1]) / 2 - x) + (box[1] - box[0]) / 2 <= PAD_UM / 2]
+            if not under:
+                fail(f"{net} bump at ({x:.2f}, {y:.2f}) has no {net} strap wholly under its pad")
+            for box in sorted(under):
+                center = (box[0] + box[1]) / 2
+                for offset in FEED_OFFSETS_UM:
+                    if not box[2] <= y + offset <= box[3]:
+                        fail(f"{net} feed point ({center:.3f}, {y + offset:.3f}) is off its strap")
+                    points[net].append((center, y + offset))
     return points
 
 
