@@ -107,17 +107,17 @@ shift all later codewords.
 Supply
 ------
 
-The block's mesh has wide straps on M8 (horizontal, 16.2 um pitch for each
-rail) and M9 (vertical, 16.2 um pitch for each rail, VSS 8.1 um left of each
-VDD strap). The M9 straps are the block's supply pins.
+The block's mesh has 2 um straps on M8 (horizontal, one for each rail every
+10.8 um) and on M9 (vertical, one for each rail every 5.4 um, VDD and VSS
+alternating at 2.7 um). The M9 straps are the block's supply pins.
 
 The chip's supply bumps over the block form a checkerboard of VDD and VSS at
 40.5 um in both directions, centered on the die, each on a 16 um pad of the
-chip's top metal. Each column lies midway between a VDD strap and the VSS strap
-to its right, so a strap of each rail lies wholly under every pad. A pad feeds
-the M9 strap of its own rail at three points 5 um apart. On the 288.47 x
-146.07 um die that gives three rows of seven bumps, 11 on VDD and 10 on VSS.
-The sign-off feed points are generated from this rule and the routed grid.
+chip's top metal. A pad feeds every M9 strap of its own rail that lies wholly
+under it, at three points 5 um apart along each strap. On the 288.47 x
+146.07 um die that gives three rows of seven bumps, 11 on VDD and 10 on VSS,
+with three straps under each pad. The sign-off feed points are generated from
+this rule and the routed grid.
 
 The block is held to 2% static IR drop on each rail at SS. That is the block's
 share of the drop, and the chip's own drop from the bumps to the feed points
