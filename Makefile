@@ -95,7 +95,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
 # The routed picture shows M2 to M9 of the final GDS.
 layout-image: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(WORK_HOME)/layout.png
+	  -rd image=$(WORK_HOME)/layout.png
 
 # Timing views are written one corner a session, since with both corners
 # loaded the fast view takes the slow clock-to-output.

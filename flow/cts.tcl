@@ -98,8 +98,8 @@ report_insertion "root rebuilt"
 # Buffers go in series between a mux and its tree until the clock's mean
 # insertion reaches its aim. The buffers stay beside the mux.
 set ::clock_pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::clock_fine_pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 proc pad_root {mux clock target} {
-  set pad_cell $::clock_pad_cell
   set block [ord::get_db_block]
   set inst [$block findInst u_clock_reset.$mux.u_cell]
   lassign [$inst getLocation] x y
@@ -110,6 +110,7 @@ proc pad_root {mux clock target} {
     if {$count == 12} {
       utl::error FLW 9023 "$clock is still at [format %.0f $mean] ps after 12 pad buffers"
     }
+    set pad_cell [expr {$target - $mean < 15 ? $::clock_fine_pad_cell : $::clock_pad_cell}]
     set net [[$inst findITerm Y] getNet]
     set name "clkpad_${count}_$clock"
     set pad [odb::dbInst_create $block $pad_cell $name]
@@ -235,14 +236,14 @@ foreach clock {clk_core clk_h clk_q} {
 }
 report_insertion "leaves balanced"
 
-# The aims are in the flow's estimate. In run full-1 the routed clk_core came
-# out 21 ps under that estimate and the divided clocks within 4 ps of it, so
-# clk_core aims 20 ps higher to land near 340 ps routed, about 25 ps from the
-# divided clocks. A pad buffer is about 20 ps, so a clock within 5 ps of its
-# aim gets none.
+# The aims are in the flow's estimate. In runs full-1 and full-2 the routed
+# clk_core came out 21 ps under that estimate and the divided clocks 2 to 4 ps
+# under it, so the aims are 360 ps for clk_core and 372 ps for the divided
+# clocks, for about 340 and 370 ps routed. A BUFx4 pad is about 20 ps, so the
+# last few ps are made up with a BUFx2.
 pad_root u_mux_c clk_core 360
-pad_root u_mux_h clk_h 365
-pad_root u_mux_q clk_q 365
+pad_root u_mux_h clk_h 372
+pad_root u_mux_q clk_q 372
 
 # SHIFT-MODE ROOTS
 # In shift mode scan_clk reaches the divided clocks' muxes without the divider
