@@ -14,11 +14,17 @@ place-2    4e5f847 placement       +72.1     0          \-          0        \- 
 cts-1      8215101 clock tree      -586.7    -849,024   \-          \-       \-    \-      cts_1.rst (stock tree, stopped)
 cts-2      8215101 clock tree      +1.1      0          -42.9       \-       \-    11,173  cts_2.rst
 route-1    8215101 global route    +2.6      0          met         0        \-    \-      route_1.rst (stopped in metrics)
-route-2    8215101 global route    +3.2      0          met         0        \-    \-      route_2.rst (detailed route running)
+route-2    8215101 global route    +3.2      0          met         0        \-    \-      route_2.rst (stopped in detailed route)
+full-1     494b5d9 sign-off        +24.9     0          -13.4       0        0     10,728  full_1.rst
+full-2     9a4604e GDS             \-        \-         \-          0        0     \-      full_2.rst (clock report only)
+full-3     a93d025 sign-off        +15.1     0          -4.0        0        0     10,764  full_3.rst
+full-4     a4d25a2 sign-off        +28.3     0          -5.5        0        0     10,685  full_4.rst (reference)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered
 clock pairs; hold is before repair, which the clock tree stage does. From the
 clock tree on, slack is the flow's own figure after repair, with both corners
 loaded and propagated clocks, and "met" means that hold repair met its 20 ps
-margin everywhere.
+margin everywhere. From full-1 on, slack, hold and DRC are sign-off's on the
+routed layout (worst over both modes and all corners), area is sign-off's cell
+area, and DRC counts the deck's judged violations.

@@ -8,63 +8,67 @@ PHY word port of its channel, and moves page data through per-channel
 ping-pong buffers and one shared sector framer (randomizer and CRC-32 on 64
 bits per cycle) that streams codewords to and from the LDPC codec. It is one
 flat block in ASAP7 with a 1.0 GHz core clock, two divided clocks, 12 SRAM
-macros and about 68,000 placed cells.
+macros and about 82,000 placed cells.
 
-![placed layout](doc/place.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed design of run place-1: descriptor caches at the ends
-of the north band, the eight page buffers in one row in PHY order with the
-framer at its center, PHY pins on the south edge, codec pins east.
+The picture is the routed design of run full-4, M2 to M9 of its GDS:
+descriptor caches at the ends of the north band, the eight page buffers in one
+row in PHY order with the framer at its center, PHY pins on the south edge,
+codec pins east, and the M8 and M9 supply mesh over everything.
 
-**Status.** The design is not signed off, and RTL freeze is not declared. The
-RTL passes its bench, coverage, mutants and the early sign-off checks, and the
-placed design meets timing with ideal clocks. The clock trees are built (run
-cts-2) with every clock's mean insertion in its window and setup met, but the
-project's clock report fails on skew. Global routing has run (route-1);
-detailed routing, GDS and the whole `signoff run` have not been reached, so there is no `signoff/pending`
-list yet; the open items are:
+**Status.** The design is not signed off: the whole `signoff run` gives
+SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure. RTL
+freeze is declared at commit 6b548d6, with the outline below (the
+Jihlava-NFC plan, section RTL freeze). `make signoff` builds the design from
+synthesis to GDS and runs the sign-off and the project's own checks.
 
-- hold after the tree: -42.9 ps at one register; the tree database holds
-  20,342 hold buffers (the tool's message counts only its last pass, 10,422),
-  about 10,000 of them on scan inputs, far above the plan's 3,433 to 7,785
-  (cts-2); at global route (route-1, 0 overflow) setup was +2.65 ps
-  and hold met after 3,989 more buffers, almost all on scan inputs;
-- skew within the divided clocks and at the crossings: 100 to 130 ps in the
-  project's clock report against 80 ps (cts-2, estimated wires);
-- static IR drop: only an estimate on the placed design (place-1);
-- detailed routing, fill, GDS, DRC, LVS, power and the signed IR drop: not
-  reached;
-- the scan shift simulation has run on a placed netlist only.
+The reference run is full-4 (runs/full_4.rst), built stage by stage as the
+Makefile does, in its own work folder, and judged by `signoff run -D
+work=build/flow_d`. Sign-off passes 24 checks there, among them DRC, LVS,
+routing, static IR drop, equivalence with the synthesized netlist, gatesim,
+crossings, coverage and mutants, and the slack check meets setup in both
+modes at every corner and hold in functional mode. The open items, each in
+`signoff/pending`:
+
+- data slew: 32 pins over 320 ps at SS, worst 339 ps;
+- hold in shift mode at FF: -5.5 ps on 34 AXI read-data input paths;
+- clock-pin slew at TT: 16 pins on one clk_h leaf over 60 ps, worst 177 ps;
+- the rtl check: 2,615 registers that it cannot match to the RTL (all 721
+  outputs are proved equal, and gatesim passes);
+- crossing skew (the project's clock report): 105.1 ps between clk_core and
+  clk_h, 80.2 ps between clk_core and clk_q, against 80 ps.
+
+The timing views (`make views`) were not written for full-4, and `make
+signoff` has not yet been run end to end from a clean checkout.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +72.1 ps with ideal clocks (place-2); +1.1 ps after the tree, hold -42.9 ps (cts-2) | place-2, cts-2 |
-| divided clocks | clk_h 500 MHz, clk_q 250 MHz, synchronous | every clock pair positive at placement | place-2 |
-| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs, signoff sdc check passes | early on place-1 |
-| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival, met at placement | place-1 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps | clk_core 339, clk_h 380, clk_q 388 (flow estimate, M5 clock wires); 364, 420, 443 in the project's report (platform wire RC) | cts-2 |
-| skew | 80 ps within each clock and at crossings | 100 to 130 ps (project's report, estimated wires), not met | cts-2 |
-| SLVT share | at most 32% of cells | 4.9% placed, 3.8% after the tree | place-1, cts-2 |
-| outline | 2:1, long edges north and south, 53% starting utilization | core 284.04 x 142.02 um, 53.0% | place-1 |
-| routing layers | M1 to M7 signals, M8 and M9 power | flow settings and grid, checked by scripts/check_floorplan.py | place-1 |
-| static IR drop | within 2% per rail | estimate 4.29% VDD at the unbuffered clock muxes, 0.91% elsewhere; not signed | place-1 |
-| throughput | 6,400 MB/s over the four PHY ports | 7,175 MB/s | `+test=workload` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +28.3 ps worst over both modes and all corners | full-4 |
+| hold | met at every corner | functional mode met (+0.6 ps at FF); shift mode -5.5 ps at FF | full-4 |
+| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-4 |
+| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-4 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps | clk_core 345, clk_h 385, clk_q 377 (SPEF, SS) | full-4 |
+| skew | 80 ps within each clock and at crossings | within: 36, 73, 54 ps; crossings: 105.1 ps (clk_h), 80.2 ps (clk_q), not met | full-4 |
+| SLVT share | at most 32% of cells | 9.1% at the floorplan, 3.3% final | full-4 |
+| outline | 2:1, long edges north and south, 53% starting utilization | die 288.468 x 146.07 um, core 284.148 x 141.75 um, 53.0% start, 55.9% final | full-4 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-4 |
+| static IR drop | within 2% per rail | 1.24% VDD, 1.36% VSS at 84.2 mW, fed at the bumps | full-4 |
+| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s | full-4 (bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
-| size | about 50,000 placed cells, 12 macros | 67,471 placed cells (place-2), 88,436 after the tree and hold repair (cts-2), 12 macros, OPQ_DEPTH 4 | place-2, cts-2 |
-| coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | signoff coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 85.0% (17 of 20) | signoff mutants |
-| sign-off | `signoff run` gives SIGNOFF PASS | not run whole | |
+| size | about 50,000 placed cells, 12 macros | 81,952 placed cells, 12 macros | full-4 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-4 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-4 |
+| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL, the misses listed above | full-4 |
 
-The placement figures come from commits 34534cb and 4e5f847, the tree from
-8215101 with the scripts now in flow/, and the bench, coverage and mutant
-figures from commit 1cc4315 (`signoff run --only
-lock,design,bench,coverage,mutants`). Five mutants survive; the Jihlava-NFC plan (section Verification) lists
-them. The cell count is over the requirements' estimate because an ASAP7
-flop has no enable, so every stored bit of the queues and crossing FIFOs costs
-a flop and a hold mux (run record synth-1).
+Figures of runs full-1 to full-4 are in runs/table.rst. The cell count is over
+the requirements' estimate because an ASAP7 flop has no enable, so every
+stored bit of the queues and crossing FIFOs costs a flop and a hold mux (run
+record synth-1), and the tree and hold repair add about 14,000 cells. Three
+mutants survive; the Jihlava-NFC plan (section Verification) lists them.
 
 ## Tools
 
@@ -87,8 +91,10 @@ on the placed database and scripts/check_floorplan.py.
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | ORFS stages in build/flow, each saving its database |
+| `make layout-image` | the routed picture of M2 to M9 from the final GDS |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and both SDCs in build/flow/views |
-| `make signoff` | the whole `signoff run` and the project's own checks |
+| `make signoff` | the whole `signoff run`, then the project's own checks: scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points |
+| `make power-sources` | the sign-off feed points, generated from the bump pattern and the grid |
 | `make model` | the Murphi models of the descriptor protocol |
 | `make ir-estimate` | OpenROAD static IR on the placed database |
 
@@ -103,7 +109,7 @@ A stage is redone when the content of its inputs changes.
 | constraints/ | SDC of the func and shift modes |
 | flow/ | ORFS configuration, hooks, floorplan, grid, scan insertion |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| scripts/ | the project's own checks (scan shift, four-state, floorplan, clocks, Vt share) |
+| scripts/ | the project's own checks (scan shift, four-state, floorplan, clocks, Vt share, feed points) |
 | model/ | Python reference model and the Murphi models |
 | doc/ | plan, interface, units, design review, protocol models, integration notes |
 | runs/ | run table and records |
