@@ -132,7 +132,9 @@ target, and a medium one leaves a budget or estimate wrong.
      - Clock pins at the middle of the south edge with the divider beside
        them, LVT or SLVT cells for the divider, muxes and divided trees,
        clk_core padded at its root, and macro clock pins at the south end.
-     - insertion and skew report on the first clock tree run (to be added)
+     - scripts/clock_report.py on the routed layout (run full-4: insertion
+       345, 385 and 377 ps, skew within each clock 36 to 73 ps, crossing skew
+       105.1 and 80.2 ps, still open)
    * - DR-12
      - The buffer row draws 32 mW over 5,618 um2 (5.7 W/mm2), twice the block
        average, which scaled from the kit notes gives 2.6 to 5.4% drop at the
@@ -141,9 +143,9 @@ target, and a medium one leaves a budget or estimate wrong.
      - medium
      - Mesh sized for the row, with M8 straps over M6 straps at 16.2 um
        (17 um at most), and a static check on the placed database.
-     - OpenROAD static IR on the placed database (run place-1: 4.29% at the
-       pins of the unbuffered clock muxes, 0.91% elsewhere), then signoff's ir
-       check on the first routed run (not run yet)
+     - signoff's ir check with the feed points at the bumps: 3.27% and
+       3.61% with 1.6 um M8 and M9 straps (run full-1), 1.24% and 1.36% with
+       the denser 2 um straps (run full-4)
    * - DR-13
      - The macros' 50 ps hold at FF needs 2 to 5 buffers on each of the 1,648
        macro inputs (3,300 to 8,200 cells), and an operation queue entry costs
@@ -225,4 +227,6 @@ target, and a medium one leaves a budget or estimate wrong.
      - Page buffers are tapped at most 30 ps ahead of the clk_core flops
        (305 to 345 ps). The caches are clocked with the clk_h flops, with hold
        buffers budgeted on their inputs.
-     - insertion and skew report on the first clock tree run (to be added)
+     - the tree script's tap report (run full-4: page buffers on taps of 322
+       to 326 ps plus their own driver, caches at 346 to 370 ps) and sign-off's
+       hold at the macro pins, met in functional mode
