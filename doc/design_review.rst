@@ -141,8 +141,8 @@ target, and a medium one leaves a budget or estimate wrong.
        row against 2%. M6 and M8 both run horizontally, so M6 straps reach M8
        only where the two overlap.
      - medium
-     - Mesh sized for the row, with M8 straps over M6 straps at 16.2 um
-       (17 um at most), and a static check on the placed database.
+     - Mesh sized for the row, with M8 straps over M6 straps of their rail
+       (10.8 um apart for each rail since full-4), and a static check.
      - signoff's ir check with the feed points at the bumps: 3.27% and
        3.61% with 1.6 um M8 and M9 straps (run full-1), 1.24% and 1.36% with
        the denser 2 um straps (run full-4)
