@@ -468,16 +468,18 @@ The macros are taken at 4 mW per page buffer and 2 mW per cache. The limit is
 12.6 mV per rail (2% of 0.63 V). The buffer row draws twice the block's
 average density, so the mesh is sized for the row.
 
-* M6 and M8 both run horizontally, so each M8 strap lies over an M6 strap and
-  joins it by stacked vias through M7. The M8 pitch is a multiple of the M6
-  pitch and at most 17 um, which with the stock 5.4 um M6 pitch gives 16.2 um.
-* Over the row each M8 strap collects about 146 uA per um of its length.
+* M6 and M8 both run horizontally, so each M8 strap lies over an M6 strap of
+  its rail and joins it by stacked vias through M7. The M8 pitch is a
+  multiple of the M6 pitch.
+* The technology allows at most 2 um on M8 and M9, so the mesh gets its metal
+  from more straps, not wider ones: a 2 um M8 strap of each rail every
+  10.8 um and a 2 um M9 strap of each rail every 5.4 um.
 * The M9 straps carry the feed points, which follow the chip's bump pattern
   (the Jihlava-NFC integration notes, Supply).
 
-We check the grid with OpenROAD's static analysis on the placed database
-before the first routed run. The drop is to be measured (first placement run,
-then sign-off on the first routed run). The macro powers are estimates.
+With 1.6 um M8 and M9 straps at 16.2 um the routed drop was 3.27% on VDD and
+3.61% on VSS (run full-1), and with the denser straps 1.24% and 1.36% at
+84.2 mW (run full-4). The macro powers are estimates.
 
 Scan and test
 -------------
