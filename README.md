@@ -12,10 +12,11 @@ macros and about 82,000 placed cells.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design of run full-4, M2 to M9 of its GDS:
-descriptor caches at the ends of the north band, the eight page buffers in one
-row in PHY order with the framer at its center, PHY pins on the south edge,
-codec pins east, and the M8 and M9 supply mesh over everything.
+The picture shows M2 to M9 of the routed GDS of run full-4, with the M8 and
+M9 supply mesh in outline over the routing. doc/place.png shows the placed
+design of run place-1 with its macros: descriptor caches at the ends of the
+north band, the eight page buffers in one row in PHY order with the framer at
+its center, PHY pins on the south edge and codec pins east.
 
 **Status.** The design is not signed off: the whole `signoff run` gives
 SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure. RTL
