@@ -77,7 +77,9 @@ Causes and next steps
 * Shift-mode hold moved from the page buffers' data pins to the AXI read-data
   inputs: the scan_clk delay on the divided roots puts the clk_h port
   registers later than the scan_clk mean that the port budgets count from.
-* The slow clk_h leaf has not been looked at in the layout yet.
+* The slow clk_h leaf drives 20 sinks spread over 42 x 23 um between the
+  page buffers of channels 2 and 3, from the east end of the group. Smaller
+  leaf clusters or a second buffer on that group are the next thing to try.
 * The data slew misses are nets that the repair after global routing left
   within its 15% margin on estimated wires.
 * The rtl check's unmatched registers come from synthesis (registers constant
