@@ -65,3 +65,8 @@ output_ns = [0.0, 1.6]
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 6400
+
+[[goal]]
+figure = "die_area_um2"
+min = 42136
+max = 42137
