@@ -92,10 +92,13 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
 	$(ORFS) do-gds
 	touch $@
 
-# The routed picture shows M2 to M9 of the final GDS.
+# The routed picture shows the cells, the clock tree and its root, the macros
+# and the pins of the final database, without wires.
 layout-image: $(STAMPS)/final.done
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
-	  -rd image=$(WORK_HOME)/layout.png
+	ODB=$(RESULTS)/6_final.odb SHAPES=$(WORK_HOME)/layout_shapes.txt \
+	  openroad -exit -no_init flow/layout_dump.tcl > $(WORK_HOME)/logs/layout_dump.log
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(WORK_HOME)/layout_shapes.txt \
+	  $(WORK_HOME)/layout.png
 
 # Timing views are written one corner a session, since with both corners
 # loaded the fast view takes the slow clock-to-output.

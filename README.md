@@ -12,8 +12,10 @@ macros and about 82,000 placed cells.
 
 ![routed layout](doc/layout.png)
 
-The picture shows M2 to M9 of the routed GDS of run full-4, with the M8 and
-M9 supply mesh in outline over the routing. doc/place.png shows the placed
+The picture shows the routed database of run full-4 without its wires:
+standard cells in grey, clock tree cells in green, the clock root (the
+clk_core port buffer, the divider and the clock muxes) in red, the SRAM
+macros in blue and the pins in orange on the die edge. doc/place.png shows the placed
 design of run place-1 with its macros: descriptor caches at the ends of the
 north band, the eight page buffers in one row in PHY order with the framer at
 its center, PHY pins on the south edge and codec pins east.
@@ -51,7 +53,7 @@ signoff` has not yet been run end to end from a clean checkout.
 | hold | met at every corner | functional mode met (+0.6 ps at FF); shift mode -5.5 ps at FF | full-4 |
 | uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-4 |
 | port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-4 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps | clk_core 345, clk_h 385, clk_q 377 (SPEF, SS) | full-4 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | mean clk_core 345, clk_h 385, clk_q 377; sinks 328 to 364, 372 to 445 and 356 to 411 (SPEF, SS), so each clock has sinks outside its window, not met | full-4 |
 | skew | 80 ps within each clock and at crossings | within: 36, 73, 54 ps; crossings: 105.1 ps (clk_h), 80.2 ps (clk_q), not met | full-4 |
 | SLVT share | at most 32% of cells | 9.1% at the floorplan, 3.3% final | full-4 |
 | outline | 2:1, long edges north and south, 53% starting utilization | die 288.468 x 146.07 um, core 284.148 x 141.75 um, 53.0% start, 55.9% final | full-4 |
@@ -92,7 +94,7 @@ on the placed database and scripts/check_floorplan.py.
 | target | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | ORFS stages in build/flow, each saving its database |
-| `make layout-image` | the routed picture of M2 to M9 from the final GDS |
+| `make layout-image` | the routed picture of cells, clock tree, macros and pins from the final database |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and both SDCs in build/flow/views |
 | `make signoff` | the whole `signoff run`, then the project's own checks: scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points |
 | `make power-sources` | the sign-off feed points, generated from the bump pattern and the grid |
