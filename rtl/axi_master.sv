@@ -672,7 +672,11 @@ module axi_master
   end
 
   // PROTOCOL CHECKS
-  b_in_order: assert property (@(posedge clk) reset_all_h || !b_valid || b_pointer != w_pointer);
-  r_expected: assert property (@(posedge clk) reset_all_h || !(r_valid && r_descriptor) || descriptor_count[r_id[1:0]] != 2'd0);
+  // Simulation may start from random state, so the checks wait for the first full reset.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || reset_all_h;
+
+  b_in_order: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !b_valid || b_pointer != w_pointer);
+  r_expected: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !(r_valid && r_descriptor) || descriptor_count[r_id[1:0]] != 2'd0);
 
 endmodule

@@ -325,12 +325,16 @@ module page_buffer
   end
 
   // CHECKS
+  // Simulation may start from random state, so the checks wait for the first abort.
+  bit abort_seen = 1'b0;
+  always @(posedge clk_c) abort_seen <= abort_seen || abort_c;
+
   for (genvar b = 0; b < 2; b++) begin : g_check
-    read_owner: assert property (@(posedge clk_c) disable iff (abort_c) !framer_read[b] || state[b] == READ);
-    write_owner: assert property (@(posedge clk_c) disable iff (abort_c) !framer_write[b] || state[b] == WRITE);
-    free_order: assert property (@(posedge clk_c) disable iff (abort_c) !freed[b] || &freed || oldest_buffer == 1'(b));
+    read_owner: assert property (@(posedge clk_c) disable iff (abort_c || !abort_seen) !framer_read[b] || state[b] == READ);
+    write_owner: assert property (@(posedge clk_c) disable iff (abort_c || !abort_seen) !framer_write[b] || state[b] == WRITE);
+    free_order: assert property (@(posedge clk_c) disable iff (abort_c || !abort_seen) !freed[b] || &freed || oldest_buffer == 1'(b));
   end
 
-  drain_no_overrun: assert property (@(posedge clk_c) disable iff (abort_c) !capture || drain_space);
+  drain_no_overrun: assert property (@(posedge clk_c) disable iff (abort_c || !abort_seen) !capture || drain_space);
 
 endmodule
