@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import shutil
@@ -12,11 +13,13 @@ SKEW_PS = 80
 CLOCK_GENERATORS = ("u_clock_reset.u_divider.",)
 CORNERS = ("slow", "fast")        # SS and FF, as the flow's CORNERS
 
-# Insertion, skew and setup are targets at SS. Hold is judged at both corners,
-# and the other fast-corner figures are printed only.
+# Insertion, skew and setup are targets at SS. Every register and macro clock
+# pin must lie inside its clock's window, not only their mean. Hold is judged
+# at both corners, and the other fast-corner figures are printed only.
 
 # One session for each corner and mode. Latencies are the mean of early and
-# late arrival at each register clock pin, from the helper that the SDC sources.
+# late arrival at each register and macro clock pin, from the helper that the
+# SDC sources. An empty skip list keeps the macros among the sinks.
 SESSION = r"""
 foreach lib {LIBS} { read_liberty $lib }
 read_db {ODB}
@@ -37,9 +40,11 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 }
 puts "UNIT [sta::unit_scale time]"
 puts "TREE [llength [get_cells -quiet clkbuf_*]]"
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+puts "MACROS [::clock_arrival::macros]"
+dict for {clock pins} [::clock_arrival::latencies {}] {
   dict for {pin corners} $pins {
-    dict for {corner time} $corners { puts "SINK $clock [get_full_name $pin] $time" }
+    set cell [[[$pin instance] cell] name]
+    dict for {corner time} $corners { puts "SINK $clock [get_full_name $pin] $cell $time" }
   }
 }
 set clocks [lmap clock [all_clocks] {get_name $clock}]
@@ -127,7 +132,9 @@ def run_session(odb, sdc, spef, libraries, pairs, log):
 
 def parse(output, log):
     # Latencies come in seconds, slack and slew in the session's time unit.
-    sinks, crossings, slacks, slews, generators = {}, set(), {}, {}, {}
+    sinks, macro_pins, crossings, slacks, slews, generators = {}, set(), set(), {}, {}, {}
+    if "SESSION DONE" not in output:
+        fail(f"{log} ends before the session's last line")
     unit = re.search(r"^UNIT (\S+)$", output, re.M)
     if not unit:
         fail(f"no time unit in {log}")
@@ -135,17 +142,24 @@ def parse(output, log):
     tree = re.search(r"^TREE (\d+)$", output, re.M)
     if not tree or int(tree.group(1)) == 0:
         fail(f"the database has no clock tree (no clkbuf_ cells), see {log}")
+    macros = re.search(r"^MACROS(.*)$", output, re.M)
+    if not macros:
+        fail(f"no macro list in {log}")
+    macro_cells = set(macros.group(1).split())
     for line in output.splitlines():
         words = line.split()
         try:
             if line.startswith("SINK "):
-                register = words[2].rsplit("/", 1)[0]
+                clock, pin, cell, time = words[1], words[2], words[3], float(words[4]) * 1e12
+                register = pin.rsplit("/", 1)[0]
                 # The divider's two flops generate clk_h and clk_q: they stand
                 # at the root of the divided trees, not among clk_core's sinks.
                 if any(register.startswith(prefix) for prefix in CLOCK_GENERATORS):
-                    generators[register] = float(words[3]) * 1e12
+                    generators[register] = time
                     continue
-                sinks.setdefault(words[1], {})[register] = float(words[3]) * 1e12
+                sinks.setdefault(clock, {})[register] = time
+                if cell in macro_cells:
+                    macro_pins.add(register)
             elif line.startswith("CROSS "):
                 crossings.add((words[1], words[2], words[3].rsplit("/", 1)[0], words[4].rsplit("/", 1)[0]))
             elif line.startswith("SLACK "):
@@ -154,76 +168,151 @@ def parse(output, log):
                 slews[words[1]] = float(words[2]) * scale
         except (IndexError, ValueError):
             fail(f"cannot parse '{line}' in {log}")
+    if macro_cells and not macro_pins:
+        fail(f"no macro clock pin among the sinks in {log}")
     for register, arrival in sorted(generators.items()):
         print(f"clock generator {register}: clock pin at {arrival:.0f} ps")
-    return sinks, crossings, slacks, slews
+    return sinks, macro_pins, crossings, slacks, slews
+
+
+def worst_crossing(sinks, crossings, divided):
+    """Largest crossing skew between clk_core and a divided clock: (skew, start, end), or None."""
+    worst = None
+    for start_clock, end_clock, start, end in crossings:
+        if {start_clock, end_clock} != {"clk_core", divided}:
+            continue
+        if start in sinks.get(start_clock, {}) and end in sinks.get(end_clock, {}):
+            skew = sinks[end_clock][end] - sinks[start_clock][start]
+            if worst is None or abs(skew) > abs(worst[0]):
+                worst = (skew, start, end)
+    return worst
+
+
+def clock_figures(corner, sinks, macro_pins, crossings):
+    """Insertion and skew of each clock at one corner, one row each."""
+    rows = []
+    for clock in INSERTION_PS:
+        if clock not in sinks:
+            continue
+        values = sinks[clock]
+        earliest = min(values, key=values.get)
+        latest = max(values, key=values.get)
+        row = {"corner": corner, "clock": clock, "sinks": len(values),
+               "macros": sum(1 for register in values if register in macro_pins),
+               "earliest_ps": values[earliest], "mean_ps": sum(values.values()) / len(values),
+               "latest_ps": values[latest], "skew_ps": values[latest] - values[earliest],
+               "earliest_register": earliest, "latest_register": latest,
+               "crossing_skew_ps": "", "crossing_start": "", "crossing_end": ""}
+        if clock != "clk_core":
+            worst = worst_crossing(sinks, crossings, clock)
+            if worst is not None:
+                row.update(crossing_skew_ps=worst[0], crossing_start=worst[1], crossing_end=worst[2])
+        rows.append(row)
+    return rows
+
+
+def judge_clocks(mode, corner, sinks, rows):
+    misses = []
+    for clock in INSERTION_PS:
+        if clock not in sinks:
+            misses.append(f"{mode} {corner}: no register of {clock} has a propagated latency")
+    for row in rows:
+        clock = row["clock"]
+        low, high = INSERTION_PS[clock]
+        if row["earliest_ps"] < low:
+            misses.append(f"{clock} earliest sink {row['earliest_ps']:.0f} ps under {low} ps ({row['earliest_register']})")
+        if row["latest_ps"] > high:
+            misses.append(f"{clock} latest sink {row['latest_ps']:.0f} ps over {high} ps ({row['latest_register']})")
+        if row["skew_ps"] > SKEW_PS:
+            misses.append(f"{mode} {corner}: {clock} skew {row['skew_ps']:.0f} ps over {SKEW_PS} ps")
+        if clock == "clk_core":
+            continue
+        if row["crossing_skew_ps"] == "":
+            misses.append(f"{mode} {corner}: no register-to-register crossing between clk_core and {clock}")
+        elif abs(row["crossing_skew_ps"]) > SKEW_PS:
+            misses.append(f"{mode} {corner}: crossing skew {row['crossing_skew_ps']:.0f} ps between clk_core and {clock}")
+    return misses
+
+
+def print_clocks(rows):
+    for row in rows:
+        low, high = INSERTION_PS[row["clock"]]
+        print(f"{row['clock']}: {row['sinks']} sinks ({row['macros']} macros), {row['earliest_ps']:.0f} to "
+              f"{row['latest_ps']:.0f} ps (window {low} to {high}), mean {row['mean_ps']:.0f} ps, "
+              f"skew {row['skew_ps']:.0f} ps")
+        if row["crossing_skew_ps"] != "":
+            print(f"clk_core and {row['clock']}: worst crossing skew {row['crossing_skew_ps']:.0f} ps "
+                  f"({row['crossing_start']} to {row['crossing_end']})")
+
+
+CSV_FIELDS = ["corner", "clock", "sinks", "macros", "earliest_ps", "mean_ps", "latest_ps", "skew_ps",
+              "crossing_skew_ps", "crossing_start", "crossing_end", "earliest_register", "latest_register"]
+
+
+def write_csv(path, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=CSV_FIELDS, extrasaction="ignore")
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: f"{value:.1f}" if isinstance(value, float) else value for key, value in row.items()})
 
 
 def main():
     parser = argparse.ArgumentParser(description="Insertion, skew, crossing skew, slack by clock pair and clock slew.")
-    parser.add_argument("--odb", required=True, type=Path, help="database after the clock tree")
+    parser.add_argument("--odb", type=Path, help="database after the clock tree")
     parser.add_argument("--sdc", required=True, action="append", help="MODE=FILE, the functional mode first")
     parser.add_argument("--spef", type=Path, help="parasitics; without it they are estimated from placement")
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
     parser.add_argument("--work", type=Path, default=Path("build/clock_report"))
+    parser.add_argument("--csv", type=Path, help="insertion and skew of each clock at each corner, functional mode")
+    parser.add_argument("--logs", action="store_true",
+                        help="judge the session logs already in --work instead of running openroad")
     args = parser.parse_args()
 
-    if shutil.which("openroad") is None or shutil.which("make") is None:
-        fail("openroad or make is not installed")
-    if not os.environ.get("FLOW_HOME"):
-        fail("FLOW_HOME is not set")
     modes = []
     for item in args.sdc:
         mode, _, path = item.partition("=")
         if not path or not Path(path).is_file():
             fail(f"--sdc {item}: give MODE=FILE of an existing file")
         modes.append((mode, Path(path).resolve()))
-    for path in [args.odb, args.config] + ([args.spef] if args.spef else []):
-        if not path.is_file():
-            fail(f"{path} does not exist")
-    args.work.mkdir(parents=True, exist_ok=True)
+    if not args.logs:
+        if shutil.which("openroad") is None or shutil.which("make") is None:
+            fail("openroad or make is not installed")
+        if not os.environ.get("FLOW_HOME"):
+            fail("FLOW_HOME is not set")
+        if args.odb is None:
+            fail("give --odb, or --logs to judge earlier sessions")
+        for path in [args.odb, args.config] + ([args.spef] if args.spef else []):
+            if not path.is_file():
+                fail(f"{path} does not exist")
+        args.work.mkdir(parents=True, exist_ok=True)
 
     misses = []
+    table = []
     for corner in CORNERS:
-        libraries = flow_libraries(args.config, corner)
+        libraries = None if args.logs else flow_libraries(args.config, corner)
         for index, (mode, sdc) in enumerate(modes):
             log = args.work / f"{mode}_{corner}.log"
-            output = run_session(args.odb.resolve(), sdc, args.spef and args.spef.resolve(), libraries, index == 0, log)
-            sinks, crossings, slacks, slews = parse(output, log)
-            parasitics = re.search(r"PARASITICS (\w+)", output).group(1)
-            print(f"== {mode} {corner} ({parasitics} parasitics)")
+            if args.logs:
+                if not log.is_file():
+                    fail(f"{log} does not exist")
+                output = log.read_text()
+            else:
+                output = run_session(args.odb.resolve(), sdc, args.spef and args.spef.resolve(), libraries,
+                                     index == 0, log)
+            sinks, macro_pins, crossings, slacks, slews = parse(output, log)
+            parasitics = re.search(r"^PARASITICS (\w+)", output, re.M)
+            if not parasitics:
+                fail(f"no parasitics line in {log}")
+            print(f"== {mode} {corner} ({parasitics.group(1)} parasitics)")
             judged = corner == "slow"
 
             if index == 0:
-                for clock, (low, high) in INSERTION_PS.items():
-                    if clock not in sinks:
-                        misses.append(f"{mode} {corner}: no register of {clock} has a propagated latency")
-                        continue
-                    values = list(sinks[clock].values())
-                    mean = sum(values) / len(values)
-                    skew = max(values) - min(values)
-                    print(f"{clock}: {len(values)} sinks, insertion {mean:.0f} ps (window {low} to {high}), "
-                          f"{min(values):.0f} to {max(values):.0f} ps, skew {skew:.0f} ps")
-                    if judged and not low <= mean <= high:
-                        misses.append(f"{clock} insertion {mean:.0f} ps outside {low} to {high} ps")
-                    if judged and skew > SKEW_PS:
-                        misses.append(f"{mode} {corner}: {clock} skew {skew:.0f} ps over {SKEW_PS} ps")
-
-                for divided in ("clk_h", "clk_q"):
-                    worst = None
-                    for start_clock, end_clock, start, end in crossings:
-                        if {start_clock, end_clock} != {"clk_core", divided}:
-                            continue
-                        if start in sinks.get(start_clock, {}) and end in sinks.get(end_clock, {}):
-                            skew = sinks[end_clock][end] - sinks[start_clock][start]
-                            if worst is None or abs(skew) > abs(worst[0]):
-                                worst = (skew, start, end)
-                    if worst is None:
-                        misses.append(f"{mode} {corner}: no register-to-register crossing between clk_core and {divided}")
-                        continue
-                    print(f"clk_core and {divided}: worst crossing skew {worst[0]:.0f} ps ({worst[1]} to {worst[2]})")
-                    if judged and abs(worst[0]) > SKEW_PS:
-                        misses.append(f"{mode} {corner}: crossing skew {worst[0]:.0f} ps between clk_core and {divided}")
+                rows = clock_figures(corner, sinks, macro_pins, crossings)
+                table.extend(rows)
+                print_clocks(rows)
+                if judged:
+                    misses.extend(judge_clocks(mode, corner, sinks, rows))
 
                 for (start_clock, end_clock, delay), slack in sorted(slacks.items()):
                     if start_clock == "scan_clk" or end_clock == "scan_clk":
@@ -248,6 +337,9 @@ def main():
                 if over:
                     misses.append(f"{mode} {corner}: {len(over)} clock-tree pins over {limit:.0f} ps of slew")
 
+    if args.csv:
+        write_csv(args.csv, table)
+        print(f"clock figures written to {args.csv}")
     for miss in misses:
         print(f"MISS: {miss}")
     print("FAIL" if misses else "PASS")
