@@ -100,18 +100,54 @@ layout-image: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(WORK_HOME)/layout_shapes.txt \
 	  $(WORK_HOME)/layout.png
 
-# Timing views are written one corner a session, since with both corners
-# loaded the fast view takes the slow clock-to-output.
-views: $(STAMPS)/views.done
-$(STAMPS)/views.done: $(STAMPS)/final.done
-	rm -f $@
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(WORK_HOME)/views
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/$(DESIGN).lef \
-	  $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(WORK_HOME)/views/
-	cp constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc $(WORK_HOME)/views/
-	touch $@
+# HAND-OFF VIEWS
+# Built from the final database and its one extracted SPEF, into views/ of the
+# flow folder. Each timing model is written in a session with only its own
+# corner loaded, since with both loaded the fast model took the slow
+# clock-to-output.
+VIEWS := $(WORK_HOME)/views
+VIEW_WORK := $(WORK_HOME)/views_work
+LIB_FILES_slow = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+LIB_FILES_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+OPENROAD := openroad -no_init -no_splash -exit
+VIEW_SETTINGS := ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef DESIGN_NAME=$(DESIGN) VIEW_WORK=$(VIEW_WORK)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).lef \
+  $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/reports/timing_$(mode)_%.csv))
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).%: $(STAMPS)/final.done
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.$* $@
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/final.done scripts/write_views.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW=lef VIEW_FILE=$@ $(VIEW_SETTINGS) $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/lef.log 2>&1
+
+# The mode SDCs are written at the slow corner, where each interface's
+# reference register is chosen.
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/final.done scripts/write_views.tcl constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D) $(VIEW_WORK)
+	VIEW=sdc VIEW_FILE=$@ SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$*.sdc LIB_FILES='$(LIB_FILES_slow)' $(VIEW_SETTINGS) \
+	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc
+	VIEW=liberty VIEW_FILE=$@ SDC_FILE=$< LIB_FILES='$(LIB_FILES_$*)' $(VIEW_SETTINGS) \
+	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/lib_$*.log 2>&1
+
+# Worst setup and hold slack of each ordered clock pair, from the hand-off SDCs
+$(VIEWS)/reports/timing_%_slow.csv: scripts/timing_pairs.tcl $(VIEWS)/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	MODE=$* CORNER=slow REPORT_FILE=$@ SDC_FILE=$(VIEWS)/$(DESIGN)_$*.sdc LIB_FILES='$(LIB_FILES_slow)' $(VIEW_SETTINGS) \
+	  $(OPENROAD) scripts/timing_pairs.tcl > $(VIEW_WORK)/timing_$*_slow.log 2>&1
+
+$(VIEWS)/reports/timing_%_fast.csv: scripts/timing_pairs.tcl $(VIEWS)/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	MODE=$* CORNER=fast REPORT_FILE=$@ SDC_FILE=$(VIEWS)/$(DESIGN)_$*.sdc LIB_FILES='$(LIB_FILES_fast)' $(VIEW_SETTINGS) \
+	  $(OPENROAD) scripts/timing_pairs.tcl > $(VIEW_WORK)/timing_$*_fast.log 2>&1
 
 # Sign-off, then the project's own checks. Every check runs, and the target
 # fails if any of them failed.

@@ -1,0 +1,64 @@
+# LOAD THE FINAL DATABASE
+set view $::env(VIEW)
+set out $::env(VIEW_FILE)
+
+if {$view eq "lef"} {
+  read_db $::env(ODB_FILE)
+  write_abstract_lef -bloat_occupied_layers $out
+  exit
+}
+
+foreach library $::env(LIB_FILES) { read_liberty $library }
+read_db $::env(ODB_FILE)
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+
+# CONSTRAINTS OF ONE MODE
+# The project SDC sources the sign-off helper and picks each interface's
+# reference register there. write_sdc resolves all of it to plain commands,
+# so the hand-off file stands alone. It has no set_units line of its own.
+if {$view eq "sdc"} {
+  read_sdc $::env(SDC_FILE)
+  write_sdc -no_timestamp -digits 4 $out.tmp
+  set handle [open $out.tmp]
+  set body [read $handle]
+  close $handle
+  set handle [open $out w]
+  puts $handle "# Written by scripts/write_views.tcl with write_sdc from the final database and [file tail $::env(SDC_FILE)]"
+  puts $handle "set_units -time ps -capacitance fF"
+  puts -nonewline $handle $body
+  close $handle
+  file delete $out.tmp
+  exit
+}
+
+# TIMING MODEL OF ONE CORNER
+# Only this corner's cells are loaded, since with both loaded the fast model
+# took the slow clock-to-output. The clock port's driving cell is left out
+# because write_timing_model would add its delay to every arc.
+if {$view eq "liberty"} {
+  set handle [open $::env(SDC_FILE)]
+  set lines [split [read $handle] \n]
+  close $handle
+  set clock_ports {}
+  foreach line $lines {
+    if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]$} $line -> port]} { lappend clock_ports $port }
+  }
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+      puts "model: no driving cell on $port"
+      continue
+    }
+    lappend kept $line
+  }
+  set model_sdc $::env(VIEW_WORK)/[file rootname [file tail $out]].sdc
+  set handle [open $model_sdc w]
+  puts $handle [join $kept \n]
+  close $handle
+  read_sdc $model_sdc
+  write_timing_model -library_name [file rootname [file tail $out]] -cell_name $::env(DESIGN_NAME) $out
+  exit
+}
+
+error "VIEW must be lef, sdc or liberty, not $view"
