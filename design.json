@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=lane_rate",
+      "+test=lane_rate +then=worst_start",
       "+test=paced",
       "+test=directed",
       "+test=errors",

@@ -723,6 +723,53 @@ module jihlava_nfc_tb;
     end
   endtask
 
+  // PORT RATE
+  function automatic longint port_bytes();
+    return phy0.data_bytes + phy1.data_bytes + phy2.data_bytes + phy3.data_bytes;
+  endfunction
+
+  function automatic realtime port_first();
+    realtime first;
+    first = phy0.first_data_time;
+    if (phy1.first_data_time < first) first = phy1.first_data_time;
+    if (phy2.first_data_time < first) first = phy2.first_data_time;
+    if (phy3.first_data_time < first) first = phy3.first_data_time;
+    return first;
+  endfunction
+
+  function automatic realtime port_last();
+    realtime last;
+    last = phy0.last_data_time;
+    if (phy1.last_data_time > last) last = phy1.last_data_time;
+    if (phy2.last_data_time > last) last = phy2.last_data_time;
+    if (phy3.last_data_time > last) last = phy3.last_data_time;
+    return last;
+  endfunction
+
+  function automatic void clear_port_counts();
+    phy0.data_bytes = 0;
+    phy1.data_bytes = 0;
+    phy2.data_bytes = 0;
+    phy3.data_bytes = 0;
+    phy0.first_data_time = -1.0;
+    phy1.first_data_time = -1.0;
+    phy2.first_data_time = -1.0;
+    phy3.first_data_time = -1.0;
+    phy0.wait_slots = 0;
+    phy1.wait_slots = 0;
+    phy2.wait_slots = 0;
+    phy3.wait_slots = 0;
+  endfunction
+
+  function automatic int phy_wait_slots(int channel);
+    case (channel)
+      0: return phy0.wait_slots;
+      1: return phy1.wait_slots;
+      2: return phy2.wait_slots;
+      default: return phy3.wait_slots;
+    endcase
+  endfunction
+
   // WORKLOAD
   task automatic test_workload();
     int id;
@@ -740,15 +787,9 @@ module jihlava_nfc_tb;
     ring_all();
     settle_all(300000.0);
     quiet_all();
-    bytes = phy0.data_bytes + phy1.data_bytes + phy2.data_bytes + phy3.data_bytes;
-    first = phy0.first_data_time;
-    last = phy0.last_data_time;
-    if (phy1.first_data_time < first) first = phy1.first_data_time;
-    if (phy2.first_data_time < first) first = phy2.first_data_time;
-    if (phy3.first_data_time < first) first = phy3.first_data_time;
-    if (phy1.last_data_time > last) last = phy1.last_data_time;
-    if (phy2.last_data_time > last) last = phy2.last_data_time;
-    if (phy3.last_data_time > last) last = phy3.last_data_time;
+    bytes = port_bytes();
+    first = port_first();
+    last = port_last();
     if (bytes != 64'd32 * 64'd16384) fail($sformatf("workload moved %0d page bytes at the PHY ports, not 524288", bytes));
     mbps = real'(bytes) / (last - first) * 1000.0;
     note($sformatf("workload: %0d page bytes between %0.1f ns and %0.1f ns", bytes, first, last));
@@ -807,6 +848,74 @@ module jihlava_nfc_tb;
     ring_all();
     settle_all(200000.0);
     quiet_all();
+  endtask
+
+  // WORST START
+  // Both buffers of every channel are filled with page programs while the PHYs take no word. The four PHYs are then
+  // let go on one clk_q edge, so all four channels ask for a refill at once. At the NV-DDR3 pace the command and
+  // status bus time alone keeps the rate under 6,400 MB/s, so that variant is held to no PHY wait instead.
+  task automatic test_worst_start(input bit paced);
+    int id;
+    int codewords;
+    int waited;
+    longint bytes;
+    realtime first;
+    realtime last;
+    real mbps;
+    string waits;
+    realtime start;
+    codec.always_ready = 1'b0;
+    codec.measure_run = 1'b0;
+    codec.latency = 16;
+    codewords = codec.encoded;
+    for (int channel = 0; channel < channel_count; channel++) set_phy(channel, paced, 1'b0, 100, 0);
+    start_all(2'b00);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int index = 0; index < 8; index++) begin
+        sb.add(channel, OPCODE_PROGRAM, index % 4, make_row(channel + 56, 1, index), index == 7, id);
+      end
+    end
+    ring_all();
+
+    // all eight buffers full, and nothing more from the codec
+    start = $realtime;
+    while (codec.encoded < codewords + 2 * channel_count || codec.held() != 0) begin
+      if ($realtime - start > 40000.0) fail("the eight buffers were not filled while the PHYs were held");
+      @(posedge clk_core);
+    end
+    core_cycles(600);
+    if (codec.encoded != codewords + 2 * channel_count)
+      fail($sformatf("the codec encoded %0d codewords, not 8, while the PHYs were held", codec.encoded - codewords));
+
+    // release on one clk_q edge
+    clear_port_counts();
+    @(negedge phy_clk);
+    for (int channel = 0; channel < channel_count; channel++) set_phy(channel, paced, 1'b0, 0, 0);
+    settle_all(200000.0);
+    quiet_all();
+
+    bytes = port_bytes();
+    first = port_first();
+    last = port_last();
+    if (bytes != 64'd32 * 64'd16384) fail($sformatf("worst start moved %0d page bytes at the PHY ports, not 524288",
+                                                    bytes));
+    if (phy0.first_data_time != first || phy1.first_data_time != first || phy2.first_data_time != first ||
+        phy3.first_data_time != first) fail("the four PHYs did not take their first data word in the same cycle");
+    waits = "";
+    waited = 0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      waits = {waits, $sformatf(" %0d", phy_wait_slots(channel))};
+      waited += phy_wait_slots(channel);
+    end
+    mbps = real'(bytes) / (last - first) * 1000.0;
+    note($sformatf("worst start: %0d page bytes between %0.1f ns and %0.1f ns (%0d MB/s), data slots waited per PHY:%s",
+                   bytes, first, last, int'(mbps), waits));
+    if (paced) begin
+      if (waited != 0) fail($sformatf("at the NV-DDR3 pace the PHYs waited %0d data slots", waited));
+    end else begin
+      $display("FIGURE throughput_mbps %0d", int'(mbps));
+      if (mbps < 6400.0) fail($sformatf("worst start sustained %0d MB/s, under 6,400", int'(mbps)));
+    end
   endtask
 
   // DIRECTED: REGISTERS
@@ -1764,8 +1873,31 @@ module jihlava_nfc_tb;
                    memory.read_bursts, memory.write_bursts, firmware.transfers));
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "lane_rate": test_lane_rate();
+      "paced": test_paced();
+      "worst_start": test_worst_start(1'b0);
+      "worst_start_paced": test_worst_start(1'b1);
+      "directed": test_directed();
+      "errors": test_errors();
+      "divider": test_divider();
+      "reset_alone": test_reset_alone();
+      "reset_crossing": test_reset_crossing();
+      "reset_data": test_reset_data();
+      "reset_release": test_reset_release();
+      "ordering": test_ordering();
+      "stress": test_stress();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A second test named by +then= runs after the first has been checked, in the same simulation. The sign-off list
+  // holds at most twelve runs, so a short test can ride along with another this way.
   initial begin
     real limit_us;
+    string next_name;
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay = period_ns / 4.0;
     void'($value$plusargs("test=%s", test_name));
@@ -1780,22 +1912,12 @@ module jihlava_nfc_tb;
     join_none
     self_test();
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "lane_rate": test_lane_rate();
-      "paced": test_paced();
-      "directed": test_directed();
-      "errors": test_errors();
-      "divider": test_divider();
-      "reset_alone": test_reset_alone();
-      "reset_crossing": test_reset_crossing();
-      "reset_data": test_reset_data();
-      "reset_release": test_reset_release();
-      "ordering": test_ordering();
-      "stress": test_stress();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
     finish_test();
+    if ($value$plusargs("then=%s", next_name)) begin
+      run_test(next_name);
+      finish_test();
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -86,6 +86,7 @@ module phy_nand_model
   realtime first_data_time = -1.0;
   realtime last_data_time = 0.0;
   int rx_words = 0;
+  int wait_slots = 0;                   // bus slots inside a data phase in which no word moved
   int ops_done = 0;
   realtime op_start_time = 0.0;
   int ops_aborted = 0;
@@ -422,6 +423,8 @@ module phy_nand_model
       end
 
       // waits inside a data phase
+      if (program_phase && tx_ready && !tx_valid) wait_slots++;
+      if (read_phase && slot_now && !(rx_valid && rx_ready)) wait_slots++;
       if (check_no_wait && program_phase && tx_ready && !tx_valid)
         fail($sformatf("PHY waited for DIN word %0d of a page program", din_count));
       if (check_no_wait && read_phase && slot_now && !(rx_valid && rx_ready))
