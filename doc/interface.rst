@@ -291,6 +291,18 @@ inside it, and for at least 8 clk_q cycles. The PHY then drops every queued word
 in both directions. While phyN_flush is high, tx_valid and rx_ready are low and
 phyN_ce_n is all ones.
 
+Throughput
+~~~~~~~~~~
+
+With every PHY taking one word per clk_q and host memory answering after 100 ns,
+the four PHY ports together carry at least 6,400 MB/s of page data. From the
+worst start, in which all four channels hold both buffers of a page program and
+their PHYs take the first data word in the same cycle, the bench measured
+7,891 MB/s over eight programs per channel (run ``+test=lane_rate
++then=worst_start``, commit e81e36f). With the PHYs at the NV-DDR3 pace the same
+start left no PHY waiting for a data word (``+test=worst_start_paced``, run by
+hand and not in the sign-off list).
+
 Descriptors and completion records
 ----------------------------------
 
