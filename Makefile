@@ -138,6 +138,11 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc
 	VIEW=liberty VIEW_FILE=$@ SDC_FILE=$< LIB_FILES='$(LIB_FILES_$*)' $(VIEW_SETTINGS) \
 	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/lib_$*.log 2>&1
 
+# The views are read back against the netlist by make signoff.
+VIEW_CHECK = --netlist $(VIEWS)/$(DESIGN).v --lef $(VIEWS)/$(DESIGN).lef \
+  $(VIEW_CORNERS:%=--liberty $(VIEWS)/$(DESIGN)_%.lib) $(VIEW_MODES:%=--sdc $(VIEWS)/$(DESIGN)_%.sdc) \
+  $(addprefix --cells ,$(LIB_FILES_slow)) --work $(VIEW_WORK)/check
+
 # Worst setup and hold slack of each ordered clock pair, from the hand-off SDCs
 $(VIEWS)/reports/timing_%_slow.csv: scripts/timing_pairs.tcl $(VIEWS)/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
@@ -156,6 +161,7 @@ MACRO_MODEL := tb/models/fakeram7_64x256.sv
 signoff: views layout-image
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
+	python3 scripts/check_views.py $(VIEW_CHECK) || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
 	  --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || status=1; \
 	python3 scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --model $(MACRO_MODEL) \

@@ -58,6 +58,30 @@ if {$view eq "liberty"} {
   close $handle
   read_sdc $model_sdc
   write_timing_model -library_name [file rootname [file tail $out]] -cell_name $::env(DESIGN_NAME) $out
+
+  # Supply pins
+  # write_timing_model lists the supply ports as plain inputs, which the
+  # netlist does not have. They are rewritten as pg_pin groups.
+  set handle [open $out]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\n\s*nom_voltage\s*:\s*([\d.]+)\s*;\n} $text nominal voltage]} { error "model: no nom_voltage in $out" }
+  set maps ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    append maps "  voltage_map($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);\n"
+    set plain "pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+    set supply "pg_pin(\"$name\") \{\n      pg_type : primary_[string tolower $type];\n      voltage_name : $name;\n    \}"
+    if {[string first $plain $text] < 0} { error "model: $out has no plain pin $name" }
+    set text [string map [list $plain $supply] $text]
+  }
+  set text [string map [list $nominal "$nominal$maps"] $text]
+  regsub {comment\s*: "";} $text "comment : \"Written by scripts/write_views.tcl with write_timing_model from the final database\";" text
+  set handle [open $out w]
+  puts -nonewline $handle $text
+  close $handle
   exit
 }
 
