@@ -115,7 +115,8 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).lef \
   $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/reports/timing_$(mode)_%.csv))
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/reports/timing_$(mode)_%.csv)) \
+  $(VIEWS)/reports/pins.csv $(VIEWS)/reports/clocks.csv
 
 views: $(VIEW_FILES)
 
@@ -137,6 +138,22 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/final.done scripts/write_views.tcl constrain
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc
 	VIEW=liberty VIEW_FILE=$@ SDC_FILE=$< LIB_FILES='$(LIB_FILES_$*)' $(VIEW_SETTINGS) \
 	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/lib_$*.log 2>&1
+
+# Every pin with its edge and position, and the table of the integration notes
+$(VIEWS)/reports/pins.csv: $(STAMPS)/final.done scripts/pin_table.py
+	@mkdir -p $(@D) $(VIEW_WORK)
+	openroad -python -no_init -no_splash -exit scripts/pin_table.py --odb $(RESULTS)/6_final.odb --csv $@ \
+	  --rst $(VIEWS)/reports/pin_table.rst > $(VIEW_WORK)/pins.log 2>&1
+
+# Insertion and skew per clock at SS and FF. The report's misses are judged by
+# make signoff, so here a run that ends in its own FAIL line still gives the
+# figures, and only a report that stopped early fails.
+$(VIEWS)/reports/clocks.csv: $(STAMPS)/final.done scripts/clock_report.py $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_report.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(DESIGN)_$(mode).sdc) --work $(VIEW_WORK)/clock_report \
+	  --csv $@.new > $(VIEWS)/reports/clock_report.txt 2>&1 || tail -1 $(VIEWS)/reports/clock_report.txt | grep -qx FAIL
+	mv $@.new $@
 
 # The views are read back against the netlist by make signoff.
 VIEW_CHECK = --netlist $(VIEWS)/$(DESIGN).v --lef $(VIEWS)/$(DESIGN).lef \
