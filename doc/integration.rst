@@ -5,13 +5,149 @@ Jihlava-NFC is the four-channel NAND flash DMA sequencer of the client PCIe SSD
 controller, delivered as one flat ASAP7 block with its AXI4 and AHB-Lite ports
 on the north edge, the four PHY word ports on the south edge and the codec
 streams on the east edge. These notes give what the chip must provide around
-it. The ports and registers are specified in the Jihlava-NFC interface, and the
-floorplan and budgets in the Jihlava-NFC plan.
+it to place and time the block. The ports and registers are specified in the
+Jihlava-NFC interface, and the floorplan and budgets in the Jihlava-NFC plan.
 
-The hand-off holds GDS, LEF, Liberty, the netlist, SPEF and the SDC of both
-modes (``func`` and ``shift``), with the timing and clock reports. The core is
-268.38 x 134.19 um. The die size is to be filled in from the first floorplan
-run.
+Figures below come from run full-4 (the flow of commit a4d25a2), which is not
+yet signed off. Its open items stand in the sign-off pending list. The views
+are rebuilt from whichever run is handed over, and its figures replace these.
+
+Outline and pins
+----------------
+
+The die is 288.468 x 146.07 um and the core 284.148 x 141.75 um. Signal pins
+are on M5 on the north and south edges and on M4 on the east and west edges.
+Signals inside the block use M2 to M7, and M8 and M9 carry the supply mesh.
+The LEF obstructs M1 to M9 over the whole outline, so chip wiring does not
+cross the block.
+
+The table gives each port's extent along its edge, in um from the die's lower
+left corner, with north and south running west to east and east and west
+running south to north. The pin placer mixes the bits of an interface's ports
+within the interface's region, so extents of one interface overlap. The
+position of every pin is in ``reports/pins.csv`` of the views.
+
+.. Printed by scripts/pin_table.py from the final database of run full-4.
+
+===== ======= ====== ==== ======================= =====
+edge  from um to um  pins port                    layer
+===== ======= ====== ==== ======================= =====
+north 20.17   162.25 64   ``m_axi_araddr[63:0]``  M5
+north 35.63   109.74 3    ``m_axi_awid[2:0]``     M5
+north 36.30   153.04 2    ``m_axi_awburst[1:0]``  M5
+north 47.15   111.28 3    ``m_axi_awsize[2:0]``   M5
+north 48.01   156.11 8    ``m_axi_arlen[7:0]``    M5
+north 52.33   162.92 8    ``m_axi_awlen[7:0]``    M5
+north 53.68   161.96 64   ``m_axi_awaddr[63:0]``  M5
+north 68.46   79.40  3    ``m_axi_arsize[2:0]``   M5
+north 74.89   135.37 128  ``m_axi_rdata[127:0]``  M5
+north 109.45  152.46 2    ``m_axi_arburst[1:0]``  M5
+north 134.51  134.51 1    ``m_axi_rvalid``        M5
+north 134.60  134.60 1    ``m_axi_rready``        M5
+north 135.18  135.18 1    ``m_axi_rlast``         M5
+north 135.28  136.33 3    ``m_axi_rid[2:0]``      M5
+north 136.24  223.31 2    ``m_axi_rresp[1:0]``    M5
+north 150.54  151.21 3    ``m_axi_arid[2:0]``     M5
+north 150.92  150.92 1    ``m_axi_arready``       M5
+north 151.02  151.02 1    ``m_axi_arvalid``       M5
+north 153.32  153.32 1    ``m_axi_awready``       M5
+north 153.42  153.42 1    ``m_axi_awvalid``       M5
+north 154.86  154.86 1    ``m_axi_bready``        M5
+north 154.96  154.96 1    ``m_axi_bvalid``        M5
+north 155.53  222.83 2    ``m_axi_bresp[1:0]``    M5
+north 187.60  228.01 128  ``m_axi_wdata[127:0]``  M5
+north 206.99  206.99 1    ``m_axi_wready``        M5
+north 207.28  207.28 1    ``m_axi_wvalid``        M5
+north 208.62  215.82 16   ``m_axi_wstrb[15:0]``   M5
+north 209.77  209.77 1    ``m_axi_wlast``         M5
+north 223.02  223.21 3    ``m_axi_bid[2:0]``      M5
+north 228.11  282.25 32   ``ahb_haddr[31:0]``     M5
+north 228.97  231.95 32   ``ahb_hrdata[31:0]``    M5
+north 232.04  232.04 1    ``ahb_hready``          M5
+north 232.14  232.14 1    ``ahb_hreadyout``       M5
+north 232.24  232.24 1    ``ahb_hresp``           M5
+north 232.33  232.33 1    ``ahb_hsel``            M5
+north 232.43  279.18 2    ``ahb_htrans[1:0]``     M5
+north 232.52  235.50 32   ``ahb_hwdata[31:0]``    M5
+north 235.60  235.60 1    ``ahb_hwrite``          M5
+north 235.69  235.98 4    ``irq[3:0]``            M5
+north 279.28  279.47 3    ``ahb_hsize[2:0]``      M5
+north 279.56  279.85 4    ``ahb_hprot[3:0]``      M5
+north 279.95  280.14 3    ``ahb_hburst[2:0]``     M5
+east  54.73   67.40  64   ``codec_tx_data[63:0]`` M4
+east  54.83   67.69  64   ``codec_rx_data[63:0]`` M4
+east  55.21   55.21  1    ``codec_rx_valid``      M4
+east  56.36   56.36  1    ``codec_tx_valid``      M4
+east  56.75   56.75  1    ``codec_rx_last``       M4
+east  59.34   59.34  1    ``codec_tx_mode``       M4
+east  60.68   60.68  1    ``codec_rx_error``      M4
+east  61.16   61.16  1    ``codec_tx_ready``      M4
+east  63.37   63.37  1    ``codec_rx_ready``      M4
+east  66.92   66.92  1    ``codec_tx_last``       M4
+east  67.79   67.79  1    ``codec_flush``         M4
+south 14.51   69.32  64   ``phy0_tx_data[63:0]``  M5
+south 44.08   70.48  64   ``phy0_rx_data[63:0]``  M5
+south 67.50   70.67  4    ``phy0_ce_n[3:0]``      M5
+south 67.69   67.69  1    ``phy0_wp_n``           M5
+south 67.79   67.79  1    ``phy0_tx_valid``       M5
+south 67.88   67.88  1    ``phy0_tx_ready``       M5
+south 67.98   67.98  1    ``phy0_tx_last``        M5
+south 68.17   68.46  3    ``phy0_tx_kind[2:0]``   M5
+south 69.42   69.42  1    ``phy0_rx_valid``       M5
+south 69.52   69.52  1    ``phy0_rx_ready``       M5
+south 69.61   69.61  1    ``phy0_rx_last``        M5
+south 69.90   70.19  4    ``phy0_rb_n[3:0]``      M5
+south 70.28   70.28  1    ``phy0_flush``          M5
+south 72.78   84.59  64   ``phy1_rx_data[63:0]``  M5
+south 82.76   82.76  1    ``phy1_rx_last``        M5
+south 87.47   87.47  1    ``phy1_rx_valid``       M5
+south 87.56   87.56  1    ``phy1_rx_ready``       M5
+south 90.25   118.00 64   ``phy1_tx_data[63:0]``  M5
+south 113.87  113.87 1    ``phy1_tx_ready``       M5
+south 116.17  116.17 1    ``phy1_tx_last``        M5
+south 116.75  140.17 3    ``phy1_tx_kind[2:0]``   M5
+south 118.19  119.05 4    ``phy1_rb_n[3:0]``      M5
+south 119.24  119.24 1    ``phy1_flush``          M5
+south 119.53  120.78 4    ``phy1_ce_n[3:0]``      M5
+south 121.26  121.26 1    ``phy1_tx_valid``       M5
+south 127.88  127.88 1    ``phy1_wp_n``           M5
+south 147.08  147.08 1    ``clk_core``            M5
+south 147.18  147.18 1    ``scan_clk``            M5
+south 148.24  148.24 1    ``phy2_tx_valid``       M5
+south 148.33  168.01 3    ``phy2_tx_kind[2:0]``   M5
+south 155.34  155.34 1    ``phy2_wp_n``           M5
+south 161.00  161.58 4    ``phy2_rb_n[3:0]``      M5
+south 162.54  163.79 4    ``phy2_ce_n[3:0]``      M5
+south 162.83  187.69 64   ``phy2_tx_data[63:0]``  M5
+south 166.28  166.28 1    ``phy2_tx_last``        M5
+south 167.44  167.44 1    ``phy2_tx_ready``       M5
+south 168.20  168.20 1    ``phy2_flush``          M5
+south 184.14  184.14 1    ``phy2_rx_ready``       M5
+south 184.33  184.33 1    ``phy2_rx_valid``       M5
+south 184.81  202.76 64   ``phy2_rx_data[63:0]``  M5
+south 185.20  185.20 1    ``phy2_rx_last``        M5
+south 217.84  271.60 64   ``phy3_tx_data[63:0]``  M5
+south 218.03  219.95 3    ``phy3_tx_kind[2:0]``   M5
+south 218.12  221.48 4    ``phy3_rb_n[3:0]``      M5
+south 218.22  237.52 64   ``phy3_rx_data[63:0]``  M5
+south 218.41  221.87 4    ``phy3_ce_n[3:0]``      M5
+south 218.89  218.89 1    ``phy3_rx_last``        M5
+south 218.99  218.99 1    ``phy3_rx_valid``       M5
+south 219.66  219.66 1    ``phy3_flush``          M5
+south 220.43  220.43 1    ``phy3_rx_ready``       M5
+south 220.81  220.81 1    ``phy3_wp_n``           M5
+south 243.47  243.47 1    ``phy3_tx_last``        M5
+south 252.88  252.88 1    ``phy3_tx_valid``       M5
+south 253.16  253.16 1    ``phy3_tx_ready``       M5
+west  54.73   54.73  1    ``rst_q_n``             M4
+west  54.83   56.27  16   ``scan_out[15:0]``      M4
+west  56.36   56.36  1    ``rst_core_n``          M4
+west  63.95   63.95  1    ``rst_h_n``             M4
+west  66.35   66.35  1    ``scan_mode``           M4
+west  66.73   66.73  1    ``clk_div_sync``        M4
+west  91.50   92.94  16   ``scan_in[15:0]``       M4
+west  93.04   93.04  1    ``scan_en``             M4
+===== ======= ====== ==== ======================= =====
 
 Clocks
 ------
@@ -19,20 +155,57 @@ Clocks
 The block has one functional clock input, clk_core at 1.0 GHz from the chip
 tree, and divides it by 2 (clk_h) and by 4 (clk_q) inside. The fabric must
 divide the same root by 2 and the PHYs by 4, and the chip clock controller
-aligns all the dividers with clk_div_sync.
+aligns all the dividers with clk_div_sync. The dividers have no reset, so clk_h
+and clk_q run whenever clk_core runs.
+
+Each interface is timed as synchronous to its clock, and the port delays count
+from the mean clock arrival at our port registers. The neighbors' registers
+must therefore be balanced to the same root so that their clock arrives with
+the mean insertion below. The limits at SS are 300 to 350 ps for clk_core and
+360 to 420 ps for clk_h and clk_q, measured from the clk_core pin.
+
+.. From reports/clocks.csv of run full-4, written by scripts/clock_report.py.
+
+======== ====== ============ ========= =========== ============ ========= ===========
+clock    sinks  SS earliest  SS mean   SS latest   FF earliest  FF mean   FF latest
+======== ====== ============ ========= =========== ============ ========= ===========
+clk_core 2,886  328.4        344.6     366.1       197.6        208.8     230.1
+clk_h    5,410  371.9        385.5     444.9       222.0        233.4     292.7
+clk_q    3,324  356.3        377.3     410.6       219.1        232.4     259.3
+======== ====== ============ ========= =========== ============ ========= ===========
+
+All figures are in ps. The sinks include the page buffer and descriptor cache
+clock pins (8 on clk_core, 4 on clk_h). Skew within each clock is 38, 73 and
+54 ps at SS. The worst crossing skew is 105 ps between clk_core and clk_h and
+80 ps between clk_core and clk_q, against the specification's 80 ps. The
+latest clk_core and clk_h sinks and the earliest clk_q sink also lie outside
+their windows. These are open items of run full-4.
+
+The Liberty models describe the clk_core ports only (see Views). Their arcs are
+measured from the clk_core pin and already contain the block's insertion, so
+integration must not add it again. The pin carries min_clock_tree_path and
+max_clock_tree_path values (21 to 405 ps at SS). The low end is the divider
+flops beside the pin, not an interface register, so the tree at the top is
+balanced to the means above.
+
+Divider alignment
+~~~~~~~~~~~~~~~~~
+
+clk_div_sync is an input on clk_core with 400 ps of the 1,000 ps period
+outside the block and a minimum delay of 0, like the codec ports. Its register
+is on the balanced clk_core tree, so the Liberty model gives it a setup of
+-173 ps and a hold of 207 ps at SS (-118 ps and 136 ps at FF), both relative
+to the rising edge at the clk_core pin. A driver clocked from the same root
+with the insertion above meets the hold with room to spare.
 
 * clk_div_sync is high for one clk_core cycle, the phase-0 cycle of the chip's
   own dividers. The block loads the matching phase, so a pulse on aligned
   dividers moves no edge and one pulse from any phase aligns them.
 * It must be pulsed at least once while all three resets are low at power-up.
   Later pulses are allowed.
-* The dividers have no reset, so clk_h and clk_q run whenever clk_core runs.
 
-Each interface is timed as synchronous to its clock. The block's insertion
-from the clk_core port is 300 to 350 ps for clk_core and 360 to 420 ps for
-clk_h and clk_q at SS. The neighbors' registers must be balanced to the same
-root, and the port delays below are counted from the mean clock arrival at our
-port registers.
+Interface timing
+~~~~~~~~~~~~~~~~
 
 =============================== ============ ================================
 interface                       clock        outside path, input and output
@@ -45,8 +218,36 @@ PHY word ports, ``phyN_*``      clk_q        1,600 ps of 4,000
 scan ports                      scan_clk     40% of 10,000 ps
 =============================== ============ ================================
 
-Minimum delays are 0 ps. Insertion and port slack are to be measured (first
-clock tree run and first routed run).
+Minimum delays are 0 ps. Every port is loaded with 5 fF and driven by a
+BUFx4_ASAP7_75t_L in the constraints.
+
+The table gives the worst slack of each ordered pair of clocks in functional
+mode, with extracted parasitics and 5% OCV. The endpoints are in
+``reports/timing_func_slow.csv`` and ``reports/timing_func_fast.csv``.
+
+.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-4, written by scripts/timing_pairs.tcl.
+
+======== ======== ======== ======= ======== =======
+launch   capture  SS setup SS hold FF setup FF hold
+======== ======== ======== ======= ======== =======
+clk_core clk_core 28.3     18.7    281.0    6.9
+clk_core clk_h    65.9     127.1   363.2    42.7
+clk_core clk_q    69.0     87.3    313.4    38.7
+clk_h    clk_core 32.1     208.2   338.5    96.1
+clk_h    clk_h    336.3    23.0    609.4    0.6
+clk_h    clk_q    699.7    128.5   1218.4   48.0
+clk_q    clk_core 41.3     94.8    337.5    16.7
+clk_q    clk_h    777.8    173.5   1299.4   59.8
+clk_q    clk_q    847.6    9.5     911.1    2.0
+======== ======== ======== ======= ======== =======
+
+All slacks are in ps. The worst setup at SS (28.3 ps) and the worst hold at SS
+and FF (9.5 and 0.6 ps) equal the sign-off figures of the same run.
+
+In shift mode the worst scan_clk hold is 18.9 ps at SS and -5.0 ps at FF, on
+the m_axi_rdata inputs into their skid registers. Sign-off, which picks the
+reference registers at each corner, reads -5.5 ps there. That miss is an open
+item of run full-4.
 
 Resets
 ------
@@ -61,7 +262,9 @@ asynchronous at the port. Each must be held low for at least 32 clk_q cycles
 #. They are released in any order.
 
 A reset of any one domain aborts the work in flight in all three, as described
-in the Jihlava-NFC interface, section Resets.
+in the Jihlava-NFC interface, section Resets. The resets reach only the reset
+synchronizers and must arrive within one clk_core period of the pin, with no
+hold relation to any clock.
 
 Fabric rules
 ------------
@@ -121,9 +324,19 @@ this rule and the routed grid.
 
 The block is held to 2% static IR drop on each rail at SS. That is the block's
 share of the drop, and the chip's own drop from the bumps to the feed points
-adds to it. The block is estimated at about 100 mW, of which the page buffer
-row draws 32 mW at 5.7 W/mm2. The power at the workload's activity is to be
-measured (first routed run).
+adds to it, so the chip's share must be budgeted with this level's figures.
+
+========================= ==============
+item                      run full-4
+========================= ==============
+power at workload         84.2 mW
+static drop, VDD          1.24%
+static drop, VSS          1.36% (8.6 mV)
+limit of this level       2% (12.6 mV)
+========================= ==============
+
+The macro powers in these figures are the specification's estimates (4 mW
+per page buffer and 2 mW per descriptor cache).
 
 Throughput
 ----------
@@ -132,8 +345,8 @@ Four channels at NV-DDR3 1,600 MT/s carry 6.4 GB/s, and the framer and AXI
 ports carry 8.0 GB/s each way, so the block sustains 6.4 GB/s at any queue
 depth. That figure is the block's capacity at the NAND rate. A real PHY also
 spends bus time on command, address and status cycles and on the waits tWB,
-tADL, tWHR and tRR, so the bandwidth seen at the chip is lower. The workload
-figure is to be measured (+test=workload).
+tADL, tWHR and tRR, so the bandwidth seen at the chip is lower. The sustained
+workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-4.
 
 Test
 ----
@@ -141,4 +354,65 @@ Test
 In shift mode scan_mode and scan_en are high, and all trees run from
 scan_clk at 100 MHz, which bypasses the dividers. There are 16 chains
 (scan_in[15:0] and scan_out[15:0] on the west edge), each inside one clock
-domain. scan_mode and scan_en must be low in functional use.
+domain. clk_core keeps clocking the two divider flops, which are in no chain.
+
+The clock muxes are plain AND-OR gates, and scan_mode also holds every domain
+reset released. scan_mode must change only while scan_clk is low. A
+functional clock pulse can still be clipped at that moment, which does no harm
+because the chains are loaded next on entry and the block is reset after exit.
+
+#. Hold scan_clk low, then raise scan_mode and scan_en.
+#. Shift at up to 100 MHz. Inputs and outputs are budgeted at 40% of the
+   scan_clk period.
+#. Hold scan_clk low, then lower scan_en and scan_mode.
+#. Run the power-up sequence (Resets) before functional use, because the flops
+   hold shifted data.
+
+scan_mode and scan_en must be low in functional use. Only functional and shift
+mode are constrained. A capture cycle (scan_mode high, scan_en low) is not
+covered by the hand-off SDCs.
+
+Views
+-----
+
+``make views`` builds the hand-off into ``build/flow/views`` from the final
+database and the one SPEF that extraction gives, which serves both corners.
+``make signoff`` then reads the views back with ``scripts/check_views.py``.
+The LEF's and both models' pins must equal the netlist's ports, and each SDC
+must load on the netlist in OpenSTA with no message.
+
+======================================== ====================================================
+file                                     contents
+======================================== ====================================================
+``jihlava_nfc.gds``                      layout, the flow's final GDS
+``jihlava_nfc.lef``                      abstract (write_abstract_lef), supply pins on M9
+``jihlava_nfc.v``                        final netlist with scan chains, no supply ports
+``jihlava_nfc.spef``                     extracted parasitics of the final layout
+``jihlava_nfc_func.sdc``                 functional mode constraints
+``jihlava_nfc_shift.sdc``                shift mode constraints
+``jihlava_nfc_slow.lib``                 timing model at SS, 0.63 V, 100 C, functional mode
+``jihlava_nfc_fast.lib``                 timing model at FF, 0.77 V, 0 C, functional mode
+``reports/timing_MODE_CORNER.csv``       worst setup and hold of each clock pair, endpoints
+``reports/clocks.csv``                   insertion and skew per clock at SS and FF
+``reports/clock_report.txt``             the clock report's full output with its misses
+``reports/pins.csv``                     every pin with edge, order, position and layer
+``reports/pin_table.rst``                the pin table of these notes
+======================================== ====================================================
+
+The SDCs are written by OpenSTA's write_sdc from the final database, so they
+stand alone. They name ports, leaf pins and library cells only and are in ps
+and fF. Each port delay is a plain number counted from the clock arrival at one
+register's clock pin (``-reference_pin``), the register nearest the mean
+arrival of its clock at SS. A timer then takes that pin's arrival at whichever
+corner it runs.
+
+Each timing model is written in a session with only its own corner loaded,
+from the functional SDC without a driving cell on clk_core, since
+write_timing_model counts the clock pin's driver into every arc. OpenSTA's
+write_timing_model gives arcs only for the ports timed by clk_core (the codec
+streams, clk_div_sync, rst_core_n and the scan pins of the clk_core chains).
+The ports on clk_h and clk_q (AXI, AHB, irq and PHY), rst_h_n and rst_q_n
+appear as pins without arcs. Their timing at the chip is closed against the
+budgets above, or flat with the netlist and SPEF. write_timing_model also lists
+VDD and VSS as plain inputs, and ``scripts/write_views.tcl`` rewrites them as
+pg_pin groups so that the models' signal pins equal the netlist's ports.
