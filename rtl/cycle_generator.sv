@@ -132,7 +132,7 @@ module cycle_generator
 
   logic [2:0]  flush_count;
   logic        report_ready;
-  logic [TAG_W+3:0] done_word;
+  logic [TAG_W:0] done_word;           // the status sets only bit 0 of the code
 
   // CLOCK GATE
   // The enable must cover every handshake that can move at the next edge,
@@ -537,14 +537,14 @@ module cycle_generator
 
   // RESULTS TO CLK_H
   crossing_fifo #(
-    .WIDTH (TAG_W + 4),
+    .WIDTH (TAG_W + 1),
     .DEPTH (2)
   ) u_done (
     .wr_clk   (clk_g),
     .wr_abort (abort_q),
     .wr_valid (state == REPORT),
     .wr_ready (report_ready),
-    .wr_data  ({cur_tag, 3'b000, status_fail}),
+    .wr_data  ({cur_tag, status_fail}),
     .rd_clk   (clk_h),
     .rd_abort (abort_h),
     .rd_valid (done_valid),
@@ -552,6 +552,6 @@ module cycle_generator
     .rd_data  (done_word)
   );
 
-  assign done = {done_word, 16'h0000};
+  assign done = {done_word[TAG_W:1], 3'b000, done_word[0], 16'h0000};
 
 endmodule

@@ -100,7 +100,7 @@ module descriptor_engine
     logic        active_q;
     logic [15:0] avail_q;
     logic        halted_q;
-    logic [3:0]  halt_code_q;
+    logic [2:0]  halt_code_q;           // codes stop at 7
     logic [15:0] records_q;
     logic        record_done_q;
     logic        record_error_q;
@@ -109,7 +109,7 @@ module descriptor_engine
     assign active[c] = active_q;
     assign avail[c] = avail_q;
     assign halted[c] = halted_q;
-    assign halt_code[c] = halt_code_q;
+    assign halt_code[c] = {1'b0, halt_code_q};
     assign records[c] = records_q;
     assign record_done[c] = record_done_q;
     assign record_error[c] = record_error_q;
@@ -139,7 +139,10 @@ module descriptor_engine
     logic [2:0]  pages_answered;
     logic [2:0]  reads_recorded;
     logic [1:0]  record_writes;
-    done_t       held;
+    logic [TAG_W-1:0] held_tag;
+    logic [1:0]  held_code;             // a read ends OK, CRC or UNCORR
+    logic [7:0]  held_crc;
+    logic [7:0]  held_uncorr;
     logic [1:0]        write_error_valid;
     logic [1:0][5:0]   write_error_tag;
     logic [1:0]        program_error_valid;
@@ -448,7 +451,10 @@ module descriptor_engine
         held_valid_q <= 1'b0;
       end else if (read_done_valid && read_done_ready && read_done_channel == 2'(c)) begin
         held_valid_q <= 1'b1;
-        held <= read_done;
+        held_tag <= read_done.tag;
+        held_code <= read_done.code[1:0];
+        held_crc <= read_done.crc_mask;
+        held_uncorr <= read_done.uncorr_mask;
       end else if (take[c] && want_read) begin
         held_valid_q <= 1'b0;
       end
@@ -516,7 +522,7 @@ module descriptor_engine
     // RECORD CANDIDATE
     assign started = done_pointer != queue_pointer;
     assign status_match = done_valid[c] && done[c].tag == done_slot;
-    assign read_match = held_valid_q && held.tag == done_slot;
+    assign read_match = held_valid_q && held_tag == done_slot;
 
     assign want_second = second_state == 2'd1;
     assign want_abort = !want_second && aborting && started;
@@ -543,9 +549,9 @@ module descriptor_engine
       end else if (want_status) begin
         want_code[c] = (program_error_hit != '0) ? CODE_READ_ERR : done[c].code;
       end else begin
-        want_code[c] = (write_error_hit != '0) ? CODE_WRITE_ERR : held.code;
-        want_crc[c] = held.crc_mask;
-        want_uncorr[c] = held.uncorr_mask;
+        want_code[c] = (write_error_hit != '0) ? CODE_WRITE_ERR : {2'b00, held_code};
+        want_crc[c] = held_crc;
+        want_uncorr[c] = held_uncorr;
       end
     end
 
@@ -557,13 +563,13 @@ module descriptor_engine
     always_ff @(posedge clk) begin
       if (rst_h || restart) begin
         halted_q <= 1'b0;
-        halt_code_q <= CODE_OK;
+        halt_code_q <= 3'(CODE_OK);
       end else if (halting) begin
         halted_q <= 1'b1;
-        halt_code_q <= want_code[c];
+        halt_code_q <= 3'(want_code[c]);
       end else if ((word_beat && fetch_failed) || link_failed) begin
         halted_q <= 1'b1;
-        halt_code_q <= CODE_READ_ERR;
+        halt_code_q <= 3'(CODE_READ_ERR);
       end
     end
 
@@ -622,7 +628,7 @@ module descriptor_engine
   logic [3:0]  writer_candidate;
   logic [3:0]  writer_masked;
   logic [3:0]  writer_choice;
-  logic [3:0]  writer_after;
+  logic [3:1]  writer_after;          // channel 0 never follows another
   logic        writer_space;
   logic [1:0]  writer_channel;
   logic        build_valid;
@@ -635,7 +641,7 @@ module descriptor_engine
 
   logic [1:0][63:5]  queue_address;
   logic [1:0][1:0]   queue_channel;
-  logic [1:0][3:0]   queue_code;
+  logic [1:0][2:0]   queue_code;     // codes stop at 7
   logic [1:0][15:0]  queue_seq;
   logic [1:0][7:0]   queue_crc;
   logic [1:0][7:0]   queue_uncorr;
@@ -649,7 +655,7 @@ module descriptor_engine
   assign writer_index = queue_write[0] ^ build_valid;
   assign writer_space = queue_used == 2'd0 || (queue_used == 2'd1 && !build_valid);
   assign writer_candidate = want & ~cache_busy & {4{writer_space}};
-  assign writer_masked = writer_candidate & writer_after;
+  assign writer_masked = writer_candidate & {writer_after, 1'b0};
 
   always_comb begin
     if (writer_masked != '0) begin
@@ -676,7 +682,7 @@ module descriptor_engine
     if (rst_h) begin
       writer_after <= '0;
     end else if (writer_choice != '0) begin
-      writer_after <= ~((writer_choice << 1) - 4'd1);
+      writer_after <= {|writer_choice[2:0], |writer_choice[1:0], writer_choice[0]};
     end
   end
 
@@ -691,11 +697,11 @@ module descriptor_engine
     build_channel <= writer_channel;
   end
 
-  assign build_code = queue_code[queue_write[0]];
+  assign build_code = {1'b0, queue_code[queue_write[0]]};
 
   always_ff @(posedge clk_h) begin
     if (writer_choice != '0) begin
-      queue_code[writer_index] <= want_code[writer_channel];
+      queue_code[writer_index] <= 3'(want_code[writer_channel]);
       queue_seq[writer_index] <= records[writer_channel];
       queue_crc[writer_index] <= want_crc[writer_channel];
       queue_uncorr[writer_index] <= want_uncorr[writer_channel];
@@ -743,6 +749,6 @@ module descriptor_engine
   assign record_aw_channel = queue_channel[queue_aw[0]];
   assign record_w_valid = queue_w != queue_write;
   assign record_w_data = {40'd0, queue_row[queue_w[0]], 16'd0, queue_uncorr[queue_w[0]], queue_crc[queue_w[0]],
-                          queue_seq[queue_w[0]], 1'b1, 7'd0, queue_code[queue_w[0]], 4'd0};
+                          queue_seq[queue_w[0]], 1'b1, 8'd0, queue_code[queue_w[0]], 4'd0};
 
 endmodule

@@ -274,17 +274,22 @@ module sector_framer
   );
 
   // PAGE READ RESULTS
-  crossing_fifo #(.WIDTH(2 + $bits(done_t)), .DEPTH(2)) u_read_done (
+  // A read ends OK, CRC or UNCORR, so code bits 3 and 2 are not carried.
+  logic [TAG_W+17:0] read_done_word;
+
+  crossing_fifo #(.WIDTH(2 + TAG_W + 18), .DEPTH(2)) u_read_done (
     .wr_clk   (clk_c),
     .wr_abort (abort_c),
     .wr_valid (done_valid),
     .wr_ready (done_ready),
-    .wr_data  ({done_channel, done}),
+    .wr_data  ({done_channel, done.tag, done.code[1:0], done.crc_mask, done.uncorr_mask}),
     .rd_clk   (clk_h),
     .rd_abort (abort_h),
     .rd_valid (read_done_valid),
     .rd_ready (read_done_ready),
-    .rd_data  ({read_done_channel, read_done})
+    .rd_data  ({read_done_channel, read_done_word})
   );
+
+  assign read_done = {read_done_word[TAG_W+17:18], 2'b00, read_done_word[17:0]};
 
 endmodule
