@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_SETTINGS) 'DONT_USE_
 
 # STAGE INPUTS
 HOOKS := flow/hooks
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc flow/config.mk
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/checks.tcl \
   $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py

@@ -39,6 +39,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # chains at 1 GHz, so adders are left to the ABC speed script.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ABC_AREA = 0
 
 # FLOORPLAN
