@@ -1,0 +1,144 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] hooks checks.tcl]
+
+# Every step (ECO_STEP) runs in a session of its own, since a constraint set
+# that OpenSTA has read cannot be dropped again. A report loads one corner, as
+# sign-off does.
+set step $::env(ECO_STEP)
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+
+# DESIGN AND PARASITICS
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# extract_parasitics drops the router's patches from the wires, so a session
+# that extracts never writes its database.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+# The kit has one set of extraction rules, so every corner reads the same file.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# CONSTRAINTS
+# The figures are taken as sign-off times each mode, with the scan enable held
+# by case analysis. The functional repair leaves it free, as the flow does.
+set ::clock_tree_built 1
+set mode [expr {$step in {func shift} ? $step : $::env(ECO_MODE)}]
+if {$step eq "report"} {
+  set ::env(SCAN_ENABLE_FREE) 0
+}
+set sdc [file join [file dirname $::env(FUNC_SDC_FILE)] jihlava_nfc_$mode.sdc]
+read_sdc_checked $sdc
+
+# FIGURES
+if {$step eq "report"} {
+  report_check_types -max_slew -max_capacitance -violators
+  puts "ECO $::env(ECO_INPUT) $mode: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+        -group_path_count 1000000 -slack_max 0]
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts [format "ECO %s %s %s %s: worst %.1f ps at %s, %d endpoints below zero" \
+        $::env(ECO_INPUT) $mode $corner $side [expr {[$worst slack] * 1e12}] \
+        [get_full_name [$worst pin]] [llength $ends]]
+    }
+  }
+  exit
+}
+
+# REPAIR
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+remove_fillers
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Margins count on extracted wires, which sign-off reads too. The setup margin
+# keeps the hold buffers off paths that are close at SS.
+if {$step eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -hold -hold_margin 2 -setup_margin 10 -verbose
+}
+
+# In shift mode OpenSTA passes no clock through a clock gate whose test enable
+# is held at 1, so the mean arrival that the port budgets count from lies later
+# than sign-off's (3.7 ps at FF on run full-4). The hold margin covers that.
+if {$step eq "shift"} {
+  repair_timing -hold -hold_margin 6 -setup_margin 10 -verbose
+}
+
+# PLACEMENT
+# Only the new and resized cells may move. Every other placed cell is locked
+# around the legalization and released after it.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO $step: [llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a changed cell loses its wires, so the router takes it afresh.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO $step: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$step.rpt
+
+if {$step eq "func"} {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 9010 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
