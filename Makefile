@@ -22,6 +22,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/c
 PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
 CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
 ROUTE_INPUTS :=
+ECO_INPUTS := flow/eco.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
 .PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources clean FORCE
@@ -39,6 +40,7 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 
 # STAGES
@@ -85,8 +87,45 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	$(ORFS) do-route $(POST_TREE_SETTINGS)
 	touch $@
 
+# The ECO repairs the routed database on its extracted wires: slew,
+# capacitance and hold in functional mode, then hold in shift mode, each step
+# in a session of its own. The route stays as 5_3_fillcell.odb, and the
+# repaired database replaces 5_route.odb, which the final stage reads.
+# Figures before and after, one mode and corner a session, go to 5_4_eco.rpt.
+ECO := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(POST_TREE_SETTINGS)
+ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/base
+
+define eco_figures
+for mode in func shift; do \
+  for corner in slow fast; do \
+    $(ECO) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$${mode}_$${corner} ECO_STEP=report ECO_MODE=$$mode \
+      CORNERS=$$corner ECO_INPUT=$(2) ECO_SPEF=$(3); \
+  done; \
+done
+endef
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
+	rm -f $@ $(ECO_LOGS)/5_4_eco_*.log
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_before ECO_STEP=extract ECO_INPUT=5_3_fillcell.odb \
+	  ECO_SPEF=5_3_fillcell.spef
+	$(call eco_figures,before,5_3_fillcell.odb,5_3_fillcell.spef)
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_INPUT=5_3_fillcell.odb \
+	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_func.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift CORNERS=fast ECO_INPUT=5_4_eco_func.odb \
+	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_STEP=extract ECO_INPUT=5_4_eco.odb \
+	  ECO_SPEF=5_4_eco.spef
+	$(call eco_figures,after,5_4_eco.odb,5_4_eco.spef)
+	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
+	  > $(ECO_REPORTS)/5_4_eco.rpt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.inputs
 	rm -f $@
 	$(ORFS) do-final $(POST_TREE_SETTINGS)
 	$(ORFS) do-gds
