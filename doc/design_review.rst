@@ -209,7 +209,7 @@ target, and a medium one leaves a budget or estimate wrong.
      - Host reads are issued in lane order ahead of the lane, and their R
        beats may wait. Buffers are reserved strictly in job order as soon as
        one is free.
-     - +test=workload (6,400 MB/s) and +test=paced
+     - +test=workload (6,400 MB/s), +test=paced and +then=worst_start
    * - R2-5
      - The core-to-host FIFO holds less than the 112 words of a codeword, so
        a read codeword that must reserve FIFO space for all of it before
