@@ -1,14 +1,21 @@
 # Clock tree and repair settings, read by flow/config.mk.
 
 # CLOCK TREE
-# LVT BUFx12 throughout. Leaf clusters of 20 sinks within 40 um took clk_h skew
-# from 88 to 67 ps against the stock clustering (run cts-2). The root is
-# rebuilt and padded and the SRAMs are tapped by flow/cts.tcl from the post
-# hook.
+# The tree builder places LVT BUFx12 throughout. Leaf clusters of 20 sinks
+# within 40 um took clk_h skew from 88 to 67 ps against the stock clustering
+# (run cts-2). The root is rebuilt and padded, the divided trees' buffers go to
+# SLVT, the leaves are bounded and balanced and the SRAMs are tapped by
+# flow/cts.tcl from the post hook.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Leaf clusters are bounded again after the tree is built, in flow/cts.tcl.
+# The tree builder let one clk_h leaf of 20 sinks spread over 42 x 23 um in
+# run full-4. Span is the half perimeter of the sinks' box, in um.
+export CLOCK_LEAF_SPAN = 30
+export CLOCK_LEAF_FANOUT = 20
 
 # Port budgets count from the built tree, so timing is repaired in the hook
 # after the constraints are read again.

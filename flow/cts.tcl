@@ -6,11 +6,13 @@ estimate_parasitics -placement
 
 # INSERTION AT SS
 # Mean, earliest and latest register latency of a clock in ps, the mean of
-# early and late arrival, as the insertion targets are defined.
+# early and late arrival, as the insertion targets are defined. The divider
+# flops are the roots of the divided clocks, not sinks of clk_core.
 proc slow_insertion {clock} {
   set times {}
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   dict for {pin corners} $pins {
+    if {[string match u_clock_reset.u_divider.* [get_full_name $pin]]} continue
     lappend times [expr {[dict get $corners slow] * 1e12}]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -26,6 +28,106 @@ proc report_insertion {label} {
 }
 
 report_insertion "tree as built"
+
+# DIVIDED TREE CELLS
+# The divided trees start about 190 ps late behind the divider and their
+# scan muxes, and their latest sinks must stay within 80 ps of clk_core's
+# crossing registers. Their tree buffers are moved to SLVT, so that the root
+# padding, not the tree, sets where they land.
+proc clock_cells {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    lappend found $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_cells [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set swapped 0
+foreach mux {u_mux_h u_mux_q} {
+  set root_net [[[$block findInst u_clock_reset.$mux.u_cell] findITerm Y] getNet]
+  foreach inst [clock_cells $root_net] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      swap_flavor $inst SL
+      incr swapped
+    }
+  }
+}
+puts "cts: $swapped divided tree buffers moved to SLVT"
+
+# LEAF CLUSTERS
+# The tree builder lets a leaf grow past its cluster diameter and leaves its
+# buffer wherever legalization put it. In run full-4 one clk_h leaf drove 20
+# sinks over 42 x 23 um between two page buffers from its east end, for 177 ps
+# clock edges at TT and the latest clk_h sinks of the routed tree. A leaf whose
+# sinks span more than CLOCK_LEAF_SPAN (half perimeter of their box) or number
+# more than CLOCK_LEAF_FANOUT is split across its longer side, and every leaf
+# buffer is placed at the center of its own sinks.
+set ::leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+set ::leaf_fanout $::env(CLOCK_LEAF_FANOUT)
+
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $::leaf_fanout && $width + $height <= $::leaf_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc center_on_sinks {inst sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set leaves 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$sinks eq ""} continue
+  incr leaves
+  set groups [split_sinks $sinks]
+  center_on_sinks $inst [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set name "clkbuf_leaf_split_[incr added]"
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      [lindex $sink 0] connect $net
+    }
+    center_on_sinks $buffer $group
+  }
+}
+estimate_parasitics -placement
+puts "cts: $leaves leaf buffers centered, $added added for wide or large leaves"
+report_insertion "leaves split"
 
 # CLOCK ROOT
 # The port net feeds only clk_core's mux and the divider flops. The tree
@@ -95,22 +197,23 @@ estimate_parasitics -placement
 report_insertion "root rebuilt"
 
 # ROOT PADDING
-# Buffers go in series between a mux and its tree until the clock's mean
-# insertion reaches its aim. The buffers stay beside the mux.
+# Buffers go in series between a mux and its tree until the clock's mean,
+# earliest or latest sink reaches its aim. The buffers stay beside the mux.
 set ::clock_pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set ::clock_fine_pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-proc pad_root {mux clock target} {
+set ::clock_fine_pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc pad_root {mux clock statistic target} {
+  set index [lsearch -exact {mean earliest latest} $statistic]
   set block [ord::get_db_block]
   set inst [$block findInst u_clock_reset.$mux.u_cell]
   lassign [$inst getLocation] x y
   set count 0
   set step 20
-  lassign [slow_insertion $clock] mean
+  set mean [lindex [slow_insertion $clock] $index]
   while {$mean < $target - 5} {
     if {$count == 12} {
       utl::error FLW 9023 "$clock is still at [format %.0f $mean] ps after 12 pad buffers"
     }
-    set pad_cell [expr {$target - $mean < 15 ? $::clock_fine_pad_cell : $::clock_pad_cell}]
+    set pad_cell [expr {$target - $mean < 20 ? $::clock_fine_pad_cell : $::clock_pad_cell}]
     set net [[$inst findITerm Y] getNet]
     set name "clkpad_${count}_$clock"
     set pad [odb::dbInst_create $block $pad_cell $name]
@@ -128,25 +231,58 @@ proc pad_root {mux clock target} {
     incr count
     estimate_parasitics -placement
     set last $mean
-    lassign [slow_insertion $clock] mean
+    set mean [lindex [slow_insertion $clock] $index]
+    # A fine pad starts in RVT and moves to faster flavors while it passes
+    # the aim by more than 4 ps.
+    foreach flavor {L SL} {
+      if {$pad_cell ne $::clock_fine_pad_cell || $mean <= $target + 4} break
+      swap_flavor $pad $flavor
+      estimate_parasitics -placement
+      set mean [lindex [slow_insertion $clock] $index]
+    }
     set step [expr {$mean - $last}]
   }
-  puts [format "cts: %s padded with %d buffers to %.0f ps" $clock $count $mean]
+  puts [format "cts: %s padded with %d buffers, %s sink at %.0f ps" $clock $count $statistic $mean]
 }
 
 
 # LEAF BALANCING
 # The tree builder balances gated against free branches coarsely. In run
 # full-1 channel 3's gated clk_q tree came out 60 ps ahead of the ungated
-# clk_q leaves in the north, for 101 ps of routed clk_q skew, and crossing
-# skew reached 98 ps. A sink group that starts more than 40 ps ahead of its
-# clock's latest sink gets delay buffers in series, ahead of the root padding.
-# With each clock inside 40 ps, the padded means of 340 and 375 ps leave
-# about 75 ps between the earliest clk_core and the latest divided sink. A
-# leaf buffer or clock gate that drives only sinks is delayed at its clock
-# input. Sinks hung on a buffer that also drives the tree get a chain of
-# their own.
-set ::leaf_window 40
+# clk_q leaves in the north, for 101 ps of routed clk_q skew. A sink group
+# that starts further ahead of its clock's latest sink than the clock's window
+# gets delay buffers in series, ahead of the root padding. A leaf buffer or
+# clock gate that drives only sinks is delayed at its clock input. Sinks hung
+# on a buffer that also drives the tree get a chain of their own.
+#
+# The windows follow the crossing budget of the plan's clock tree section.
+# clk_core registers that exchange data with a divided clock are held within
+# 12 ps of clk_core's latest sink, the rest of clk_core within 30 ps and each
+# divided clock within 20 ps. The latest sink is taken once, before any
+# chain, and no chain may put a group more than 5 ps past it. In run cts-3,
+# which re-read it on every pass and counted 18 ps a buffer, chains that
+# overshot moved the reference and clk_core ran from 373 to 459 ps. The
+# buffer's delay is now measured after each pass.
+set ::leaf_windows {clk_core 30 clk_h 20 clk_q 20}
+set ::crossing_window 12
+
+# Registers at either end of a path between clk_core and a divided clock
+proc crossing_registers {} {
+  set found {}
+  foreach {from to} {clk_core clk_h clk_h clk_core clk_core clk_q clk_q clk_core} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+      foreach point {startpoint endpoint} {
+        dict set found [regsub {/[^/]*$} [get_full_name [get_property $path $point]] ""] 1
+      }
+    }
+  }
+  return $found
+}
+set ::crossing_registers [crossing_registers]
+puts "cts: [dict size $::crossing_registers] registers on paths between clk_core and a divided clock"
+
 proc sink_groups {clock} {
   set groups {}
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
@@ -156,20 +292,28 @@ proc sink_groups {clock} {
     if {[string match u_clock_reset.u_divider.* [[$iterm getInst] getName]]} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    dict lappend groups [$driver getInst] [list $iterm [expr {[dict get $corners slow] * 1e12}]]
+    set register [regsub {/[^/]*$} [get_full_name $pin] ""]
+    set window [dict get $::leaf_windows $clock]
+    if {$clock eq "clk_core" && [dict exists $::crossing_registers $register]} {
+      set window $::crossing_window
+    }
+    dict lappend groups [$driver getInst] [list $iterm [expr {[dict get $corners slow] * 1e12}] $window]
   }
   return $groups
 }
 
-proc insert_pad_chain {net loads count anchor name {location ""}} {
+proc insert_pad_chain {net loads count anchor name {location ""} {cell ""}} {
   set block [ord::get_db_block]
   lassign [$anchor getLocation] x y
   if {$location ne ""} {
     lassign $location x y
   }
-  set width [$::clock_pad_cell getWidth]
+  if {$cell eq ""} {
+    set cell $::clock_pad_cell
+  }
+  set width [$cell getWidth]
   for {set index 0} {$index < $count} {incr index} {
-    set pad [odb::dbInst_create $block $::clock_pad_cell "${name}_$index"]
+    set pad [odb::dbInst_create $block $cell "${name}_$index"]
     set pad_net [odb::dbNet_create $block "${name}_${index}_net"]
     $pad_net setSigType CLOCK
     foreach iterm $loads {
@@ -183,52 +327,81 @@ proc insert_pad_chain {net loads count anchor name {location ""}} {
   }
 }
 
+# Delay of one chain buffer, measured on the buffers just inserted
+proc pad_step {clock pads} {
+  set delays {}
+  foreach pad [lrange $pads 0 59] {
+    set input [::clock_arrival::at_vertex [lindex [[get_pins $pad/A] vertices] 0] rise 1]
+    set output [::clock_arrival::at_vertex [lindex [[get_pins $pad/Y] vertices] 0] rise 1]
+    if {[dict exists $input $clock slow] && [dict exists $output $clock slow]} {
+      lappend delays [expr {([dict get $output $clock slow] - [dict get $input $clock slow]) * 1e12}]
+    }
+  }
+  if {$delays eq ""} {
+    utl::error FLW 9026 "no $clock arrival at the new delay chains"
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
 proc balance_leaves {clock} {
-  set step 18
+  # The first pass counts 28 ps a buffer, which errs on the short side.
+  set step 28
   set padded 0
+  set latest ""
+  set pads {}
   for {set pass 0} {$pass < 3} {incr pass} {
     set groups [sink_groups $clock]
-    set latest 0
-    dict for {driver sinks} $groups {
-      foreach sink $sinks {
-        set latest [expr {max($latest, [lindex $sink 1])}]
+    if {$pads ne ""} {
+      set step [pad_step $clock $pads]
+      set pads {}
+    }
+    if {$latest eq ""} {
+      set latest 0
+      dict for {driver sinks} $groups {
+        foreach sink $sinks {
+          set latest [expr {max($latest, [lindex $sink 1])}]
+        }
       }
     }
-    set changed 0
     dict for {driver sinks} $groups {
-      set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
-      set deficit [expr {$latest - $::leaf_window - $earliest}]
+      set leaf [expr {[string match clkbuf_leaf_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]]}]
+      set chained {}
+      foreach sink $sinks {
+        if {$leaf || [lindex $sink 1] < $latest - [lindex $sink 2]} {
+          lappend chained $sink
+        }
+      }
+      if {$chained eq ""} continue
+      set deficit [tcl::mathfunc::max {*}[lmap sink $chained {expr {$latest - [lindex $sink 2] - [lindex $sink 1]}}]]
       if {$deficit <= 0} continue
-      set count [expr {int(ceil($deficit / $step))}]
+      set room [expr {$latest + 5 - [tcl::mathfunc::max {*}[lmap sink $chained {lindex $sink 1}]]}]
+      set count [expr {min(int(ceil($deficit / $step)), int(floor($room / $step)))}]
+      if {$count <= 0} continue
       set name "clkleaf_${clock}_${pass}_[incr padded]"
-      set output [[lindex $sinks 0 0] getNet]
-      if {[string match clkbuf_leaf_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]]} {
+      if {$leaf} {
         set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
         insert_pad_chain [$input getNet] [list $input] $count $driver $name
       } else {
         # The chain stands beside its sinks, so that it drives their wires
         # and the tree buffer only the chain's input.
-        set loads {}
         set x_sum 0
         set y_sum 0
-        foreach sink $sinks {
-          if {[lindex $sink 1] < $latest - $::leaf_window} {
-            lappend loads [lindex $sink 0]
-            lassign [[[lindex $sink 0] getInst] getLocation] x y
-            set x_sum [expr {$x_sum + $x}]
-            set y_sum [expr {$y_sum + $y}]
-          }
+        foreach sink $chained {
+          lassign [[[lindex $sink 0] getInst] getLocation] x y
+          set x_sum [expr {$x_sum + $x}]
+          set y_sum [expr {$y_sum + $y}]
         }
-        set location [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
-        insert_pad_chain $output $loads $count $driver $name $location
+        set location [list [expr {$x_sum / [llength $chained]}] [expr {$y_sum / [llength $chained]}]]
+        insert_pad_chain [[lindex $chained 0 0] getNet] [lmap sink $chained {lindex $sink 0}] $count $driver $name $location
       }
-      set changed 1
+      for {set index 0} {$index < $count} {incr index} {
+        lappend pads ${name}_$index
+      }
     }
-    if {!$changed} break
+    if {$pads eq ""} break
     estimate_parasitics -placement
-    set step [expr {$step * 0.8}]
   }
-  puts "cts: $clock leaves balanced with $padded delay chains"
+  puts [format "cts: %s leaves balanced with %d delay chains, %.1f ps a buffer" $clock $padded $step]
 }
 
 foreach clock {clk_core clk_h clk_q} {
@@ -236,14 +409,15 @@ foreach clock {clk_core clk_h clk_q} {
 }
 report_insertion "leaves balanced"
 
-# The aims are in the flow's estimate. In runs full-1 and full-2 the routed
-# clk_core came out 21 ps under that estimate and the divided clocks 2 to 4 ps
-# under it, so the aims are 360 ps for clk_core and 372 ps for the divided
-# clocks, for about 340 and 370 ps routed. A BUFx4 pad is about 20 ps, so the
-# last few ps are made up with a BUFx2.
-pad_root u_mux_c clk_core 360
-pad_root u_mux_h clk_h 372
-pad_root u_mux_q clk_q 372
+# clk_core's latest sink aims at 346 ps routed and each divided clock's
+# earliest at 364 to 366 ps, which puts the crossing registers at the facing
+# ends of their windows. The aims are in the flow's estimate. In run full-4 the
+# routed latest clk_core sink came out 24 ps under that estimate, the earliest
+# clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. A BUFx4
+# pad is about 24 ps, so the last 20 ps are made up with a BUFx2.
+pad_root u_mux_c clk_core latest 370
+pad_root u_mux_h clk_h earliest 364
+pad_root u_mux_q clk_q earliest 368
 
 # SHIFT-MODE ROOTS
 # In shift mode scan_clk reaches the divided clocks' muxes without the divider
@@ -272,14 +446,25 @@ foreach {mux clock} {u_mux_h clk_h u_mux_q clk_q} {
 
 # SRAM CLOCK TAPS
 # Each macro clock pin gets a BUFx12 of its own beside the ungated tree buffer
-# nearby whose arrival, plus the new buffer's, is closest to its aim. The page
-# buffers aim 20 ps ahead of the clk_core flops, which covers part of their
-# 50 ps hold without leaving the clk_core window. The descriptor caches are
-# clocked with the clk_h flops. Hung straight on a leaf, a macro's pin and
-# wire slowed that leaf's clock edges to 100 ps at TT (run full-1), against
-# 60 ps allowed.
+# whose arrival, plus the new buffer and its wire to the pin, is closest to
+# its aim. The page buffers take write data straight from the storage flops of
+# the clk_q fill FIFOs, so they are clk_core crossing registers and aim 6 ps
+# ahead of clk_core's latest sink. Tapped 20 ps ahead of the clk_core mean in
+# run cts-5, one of them was 107 ps ahead of its clk_q data. The descriptor
+# caches are clocked with the clk_h flops. Hung straight on a leaf,
+# a macro's pin and wire slowed that leaf's clock edges to 100 ps at TT (run
+# full-1), against 60 ps allowed.
+#
+# The macro pin's 25 fF and up to 60 um of wire make the driver far slower
+# than a buffer in the tree. In run full-4 the pins landed 35 to 65 ps after
+# their aims, which put the descriptor caches at 435 to 440 ps routed. The
+# first choice uses 15 ps plus 0.4 ps/um. The taps are then chosen again from
+# each pin's estimated arrival, taking the latest tap that does not pass the
+# aim, and BUFx2 buffers ahead of the driver make up what is left. Tree
+# buffers are 40 ps or more apart in arrival, and in run cts-5 the taps alone
+# left the page buffer pins from 32 ps early to 37 ps late.
 set sram_driver_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_driver_delay 15
+set ::sram_wire_rate 0.4
 set tree_pins {}
 foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
   set root_net [[$block findInst u_clock_reset.$mux.u_cell] findITerm Y]
@@ -290,14 +475,8 @@ foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h} {
   }
 }
 
-set micron [$block getDbUnitsPerMicron]
-foreach entry $::sram_clock_pins {
-  set name [lindex $entry 0]
-  set macro [$block findInst $name]
-  set clock [expr {[string match *u_page_buffer* $name] ? "clk_core" : "clk_h"}]
-  set early [expr {$clock eq "clk_core" ? 20 : 0}]
-  set aim [expr {[lindex [slow_insertion $clock] 0] - $early}]
-  set pin_box [[$macro findITerm clk] getBBox]
+proc choose_tap {tree_pins clock pin_box base aim} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   foreach reach {60 120 240} {
     foreach candidate $tree_pins {
@@ -306,13 +485,37 @@ foreach entry $::sram_clock_pins {
       lassign [$inst getLocation] x y
       set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($micron)}]
       if {$distance > $reach} continue
-      set miss [expr {abs($arrival + $sram_driver_delay - $aim)}]
+      # A pin may be delayed later, not hurried, so late taps rank last.
+      set early [expr {$aim - ($arrival + $base + $::sram_wire_rate * $distance)}]
+      set miss [expr {$early >= -5 ? $early : 1000 - $early}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $inst $arrival $distance]
       }
     }
-    if {$best ne ""} break
+    # A wider reach is searched while every tap in this one is late.
+    if {$best ne "" && [lindex $best 0] < 1000} break
   }
+  return $best
+}
+
+proc place_beside {driver inst} {
+  lassign [$inst getLocation] x y
+  $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
+}
+
+set taps {}
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set macro [$block findInst $name]
+  set clock [expr {[string match *u_page_buffer* $name] ? "clk_core" : "clk_h"}]
+  if {$clock eq "clk_core"} {
+    set aim [expr {[lindex [slow_insertion $clock] 2] - 6}]
+  } else {
+    set aim [lindex [slow_insertion $clock] 0]
+  }
+  set pin_box [[$macro findITerm clk] getBBox]
+  set best [choose_tap $tree_pins $clock $pin_box 15 $aim]
   if {$best eq ""} {
     utl::error FLW 9024 "no $clock tree buffer for the clock pin of $name"
   }
@@ -323,12 +526,55 @@ foreach entry $::sram_clock_pins {
   [$driver findITerm A] connect [[$inst findITerm Y] getNet]
   [$driver findITerm Y] connect $driver_net
   [$macro findITerm clk] connect $driver_net
-  lassign [$inst getLocation] x y
-  $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-  $driver setPlacementStatus PLACED
-  puts [format "cts: %s on %s (%.0f ps at the buffer, aim %.0f ps, %.0f um)" \
-    $name [$inst getName] $arrival $aim $distance]
+  place_beside $driver $inst
+  dict set taps $name [list $clock $aim $pin_box $driver $inst $arrival $distance]
 }
 estimate_parasitics -placement
+
+proc macro_arrival {name clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise 1]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  dict for {name tap} $taps {
+    lassign $tap clock aim pin_box driver inst arrival distance
+    set measured [macro_arrival $name $clock]
+    if {abs($measured - $aim) <= 5} continue
+    set base [expr {$measured - $arrival - $::sram_wire_rate * $distance}]
+    lassign [choose_tap $tree_pins $clock $pin_box $base $aim] miss next next_arrival next_distance
+    if {$next eq $inst} continue
+    [$driver findITerm A] connect [[$next findITerm Y] getNet]
+    place_beside $driver $next
+    dict set taps $name [list $clock $aim $pin_box $driver $next $next_arrival $next_distance]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+set sram_pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set sram_pads 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set changed 0
+  dict for {name tap} $taps {
+    lassign $tap clock aim pin_box driver inst arrival distance
+    set count [expr {int(round(($aim - [macro_arrival $name $clock]) / 16.0))}]
+    if {$count <= 0} continue
+    set input [$driver findITerm A]
+    insert_pad_chain [$input getNet] [list $input] $count $driver clksrampad_${pass}_[incr sram_pads] "" $sram_pad_cell
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
+dict for {name tap} $taps {
+  lassign $tap clock aim pin_box driver inst arrival distance
+  puts [format "cts: %s on %s (%.0f ps at the buffer, %.0f um), pin at %.0f ps, aim %.0f ps" \
+    $name [$inst getName] $arrival $distance [macro_arrival $name $clock] $aim]
+}
 
 report_insertion "tree done"

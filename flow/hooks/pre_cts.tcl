@@ -1,7 +1,8 @@
 # CLOCK ROOT CELLS
 # The divided clocks start behind a divider flop and a scan mux, so those
 # cells and the clock gates of the divided trees are moved to SLVT. clk_core's
-# own mux goes to LVT, since its tree is padded anyway.
+# own mux is SLVT as well. Its latest sinks are no longer padded and land
+# within a few ps of the top of its window (run full-4, 364 ps routed).
 proc swap_flavor {inst flavor} {
   set master [$inst getMaster]
   regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "_ASAP7_75t_$flavor" name
@@ -18,11 +19,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *u_clock_reset.u_divider.u_flop_* $name] ||
       [string match *u_clock_reset.u_mux_h.u_cell $name] ||
-      [string match *u_clock_reset.u_mux_q.u_cell $name]} {
+      [string match *u_clock_reset.u_mux_q.u_cell $name] ||
+      [string match *u_clock_reset.u_mux_c.u_cell $name]} {
     swap_flavor $inst SL
-    incr root_cells
-  } elseif {[string match *u_clock_reset.u_mux_c.u_cell $name]} {
-    swap_flavor $inst L
     incr root_cells
   }
 }
