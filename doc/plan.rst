@@ -196,7 +196,7 @@ clk_h and clk_q flops, aim            365 to 385     window 360 to 420
 nominal crossing skew                 20 to 50       30 to 60 left of the 80
 divided fixed delay (LVT, RVT)        190, 250       root mux, divider, scan mux
 divided tree after the fixed delay    175 to 195     window allows up to 230
-page buffer clock pins                305 to 345     at most 30 ps early
+page buffer clock pins                334 to 346     with the crossing flops
 descriptor cache clock pins           365 to 385     with the clk_h flops
 ===================================== ============== =========================
 
@@ -206,18 +206,18 @@ RVT, the divider, the scan muxes and the divided tree buffers use LVT or SLVT
 cells named in the tree builder's buffer list. clk_core's tree is padded at its
 root to land in its window.
 
-The SRAM taps follow the second review (the Jihlava-NFC design review, R2-6).
+The SRAM taps follow the second review (the Jihlava-NFC design review, R2-6),
+except for the page buffers, whose early tap broke the crossing limit.
 
-* Page buffer clock pins are tapped at most 30 ps ahead of the clk_core flops.
-  With the flops at 335 ps or later the pins stay at 305 ps or later, inside
-  the clk_core window. The 40 ps tap of the first plan put them at 295 ps.
+* Page buffer clock pins are tapped with the clk_core crossing flops, 6 ps
+  ahead of clk_core's latest sink. A page buffer takes its write data straight
+  from the storage flops of its clk_q fill FIFO, whose read side is a plain
+  multiplexer, so the macro is a crossing register. Tapped 20 ps ahead of the
+  clk_core mean (run cts-5), one pin sat 107 ps ahead of its clk_q data. The
+  50 ps hold of the macro inputs is met by buffers.
 * Descriptor cache clock pins are clocked with the clk_h flops and get no early
   tap. A 40 ps tap would have put them at 325 to 345 ps, below 360. Their hold
   is met by buffers on the inputs, budgeted in Units and cells.
-* A page buffer pin can sit up to 80 ps from a clk_q flop (305 against 385), so
-  no path may run between a page buffer macro and a divided-clock register.
-  The crossing FIFOs of the page buffer hold clk_core registers on the macro
-  side.
 
 Distances from the clock root give a first check of the windows. The rate
 below is taken from the DR-11 case (490 ps at 331 um in LVT, less the 190 ps
@@ -241,6 +241,70 @@ and are padded by the tree builder.
 
 Insertion and skew per clock and at the crossings are to be measured (first
 clock tree run, by the project's insertion and skew report).
+
+Crossing aims
+~~~~~~~~~~~~~
+
+The skew of a crossing is the insertion of its divided register less that of
+its clk_core register. Every divided sink lands at 360 ps or later and every
+clk_core sink at 350 ps or earlier, so a crossing is never skewed by less than
+10 ps, and the limit binds the latest divided crossing register against the
+earliest clk_core crossing register. We split that difference into three
+parts, which must add up to 80 ps or less:
+
+* the gap between the earliest divided sink and the latest clk_core sink,
+  at least 10 ps by the windows,
+* the spread of the clk_core crossing registers,
+* the spread of the divided crossing registers.
+
+The clk_core crossing registers are therefore held at the late end of their
+window and the divided trees at the early end of theirs, and both are kept
+narrow. The tree script finds the crossing registers from the timing paths
+between the clocks and gives each group of sinks its own window.
+
+======================================= ============== ==========================
+item                                    routed aim     set by
+======================================= ============== ==========================
+latest clk_core sink                    346 ps         clk_core root, SLVT mux
+clk_core crossing registers             334 to 346 ps  leaf chains, 12 ps window
+other clk_core sinks                    316 to 346 ps  leaf chains, 30 ps window
+page buffer clock pins                  340 ps         6 ps before latest clk_core
+earliest divided sink                   364 ps         root pads of clk_h, clk_q
+divided sinks                           364 to 384 ps  leaf chains, 20 ps window
+gap and spreads, worst crossing         50 ps          18 + 12 + 20
+======================================= ============== ==========================
+
+The 30 ps left of the limit is for the estimate. The tree is built on
+placement parasitics, and in run full-4 the routed arrival of a sink differed
+from that estimate by a spread of 9 ps in clk_core, 12 ps in clk_h and 21 ps
+in clk_q (5th to 95th percentile). The last root pad also lands up to 10 ps
+past its aim. The aims in the script are the routed aims above, moved by the
+mean offsets of full-4 (24 ps for the latest clk_core sink, 2 ps and 4 ps for
+the earliest clk_h and clk_q sinks).
+
+Leaf clusters are held to 30 um of span (half perimeter of the sinks' box)
+and 20 sinks, with each leaf buffer at the center of its sinks. The one leaf
+of full-4 that broke these bounds drove 20 sinks over 42 x 23 um from its east
+end. Routed, it was about 45 ps later than the rest of clk_h compared with the
+estimate, and it set the latest clk_h sink (445 ps), the worst crossing
+(105 ps) and every clock slew miss.
+
+Run cts-6 is the first tree built this way, taken to global routing only. The
+clock report on its global-routed database, with parasitics from the global
+routes (which read 33 to 35 ps above the extracted figures of full-4), gave
+these figures at SS:
+
+=========== ================ ================ ====================
+clock       full-4, ps       cts-6, ps        crossing, ps
+=========== ================ ================ ====================
+clk_core    365 to 411       348 to 387       \-
+clk_h       401 to 477       404 to 458       103, then 86
+clk_q       395 to 439       398 to 437       66, then 78
+=========== ================ ================ ====================
+
+The clk_core crossing registers spread over 35 ps there, against 12 ps in the
+flow's estimate, and the late ends of clk_core and clk_h are SRAM clock pins.
+Both crossings and the SRAM pins are still to be closed.
 
 Resets
 ------

@@ -30,9 +30,16 @@ if {$spef ne ""} {
   read_spef $spef
   puts "PARASITICS spef"
 } else {
+  # Global routes where the database has them, else the flow's estimate from
+  # the tree onwards
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-  puts "PARASITICS placement"
+  if {[catch {estimate_parasitics -global_routing}]} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "PARASITICS placement"
+  } else {
+    puts "PARASITICS global_routing"
+  }
 }
 if {[info commands ::clock_arrival::latencies] eq ""} {
   puts "MISSING clock_arrival helper"
@@ -261,7 +268,8 @@ def main():
     parser = argparse.ArgumentParser(description="Insertion, skew, crossing skew, slack by clock pair and clock slew.")
     parser.add_argument("--odb", type=Path, help="database after the clock tree")
     parser.add_argument("--sdc", required=True, action="append", help="MODE=FILE, the functional mode first")
-    parser.add_argument("--spef", type=Path, help="parasitics; without it they are estimated from placement")
+    parser.add_argument("--spef", type=Path,
+                        help="parasitics; without it they are estimated from global routes or placement")
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
     parser.add_argument("--work", type=Path, default=Path("build/clock_report"))
     parser.add_argument("--csv", type=Path, help="insertion and skew of each clock at each corner, functional mode")
