@@ -410,12 +410,19 @@ codewords ahead   read buffer free after program buffer full after
 Reads meet the deadline in all four cases, with 256 cycles to spare. A program
 meets it while M + L stays within 799, 543, 287 or 31 cycles for 0 to 3
 codewords ahead. In the bench M is at least the 100 cycles of host memory, so
-the case of three ahead (all four channels asking at once) misses it. That case
-arises when the channels start together. The lane then takes their codewords
-one at a time and leaves them staggered, so in steady traffic a refill seldom
-finds more than one codeword ahead. The paced run (+test=paced) checks that no
-PHY port waits for the block in steady traffic, and the bench's codec latency
-is to be kept within the one-ahead bound.
+by this arithmetic the case of three ahead (all four channels asking at once)
+misses it. That case arises when the channels start together. The lane then
+takes their codewords one at a time and leaves them staggered, so in steady
+traffic a refill seldom finds more than one codeword ahead. The paced run
+(+test=paced) checks that no PHY port waits for the block in steady traffic.
+
+The worst start is measured as well (+then=worst_start after +test=lane_rate).
+All four channels hold both buffers of a page program, and their PHYs take the
+first data word in the same cycle. Over eight programs a channel the bench
+measured 7,891 MB/s at one word per clk_q, with 32 data slots of channel 3
+waiting, at commit e81e36f. At the NV-DDR3 pace no PHY waited
+(+test=worst_start_paced, a run by hand that the sign-off list leaves out).
+The three-ahead miss therefore costs throughput only at the start.
 
 The sustained workload (+test=workload) runs all four channels with back-to-back
 page programs and reads, mixed half and half, and prints
@@ -590,7 +597,9 @@ run                   checks
 ===================== ===========================================================
 +test=workload        sustained mixed traffic, ``FIGURE throughput_mbps``, power
                       activity
-+test=lane_rate       2,048 beats in 2,048 consecutive core cycles
++test=lane_rate       2,048 beats in 2,048 consecutive core cycles, then
+                      (+then=worst_start) all four channels asking for a
+                      refill in one cycle, ``FIGURE throughput_mbps``
 +test=paced           no PHY port waits at the NV-DDR3 pace
 +test=directed        each operation alone, completion delay of page reads
 +test=errors          CRC mismatch, uncorrectable codeword, AXI error responses,
