@@ -133,6 +133,9 @@ if {$step eq "func"} {
   exit
 }
 
+# The router passes over the whole die again, though only these nets lost
+# their wires. On run full-4 that took 27 minutes and 32 GB at 8 threads,
+# as much memory as the first detailed route.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 9010 "the ECO left unrouted nets"
