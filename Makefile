@@ -216,7 +216,7 @@ MACRO_MODEL := tb/models/fakeram7_64x256.sv
 
 signoff: views layout-image
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 12 || status=1; \
 	python3 scripts/check_views.py $(VIEW_CHECK) || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
 	  --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || status=1; \
