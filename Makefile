@@ -214,9 +214,13 @@ $(VIEWS)/reports/timing_%_fast.csv: scripts/timing_pairs.tcl $(VIEWS)/$(DESIGN)_
 # fails if any of them failed.
 MACRO_MODEL := tb/models/fakeram7_64x256.sv
 
+# A reference run gives SIGNOFF_ARGS=--record, so that runs/signoff.csv takes
+# its figures and later runs are compared with them.
+SIGNOFF_ARGS ?=
+
 signoff: views layout-image
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 12 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_views.py $(VIEW_CHECK) || status=1; \
 	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
 	  --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || status=1; \
