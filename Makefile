@@ -218,21 +218,27 @@ MACRO_MODEL := tb/models/fakeram7_64x256.sv
 # its figures and later runs are compared with them.
 SIGNOFF_ARGS ?=
 
+# The project's checks run beside the sign-off, and their log is printed
+# after it.
 signoff: views layout-image
 	status=0; \
+	{ own=0; \
+	  python3 scripts/check_views.py $(VIEW_CHECK) || own=1; \
+	  python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
+	    --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || own=1; \
+	  python3 scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --model $(MACRO_MODEL) \
+	    --work $(WORK_HOME)/four_state || own=1; \
+	  python3 scripts/clock_report.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	    --sdc func=constraints/jihlava_nfc_func.sdc --sdc shift=constraints/jihlava_nfc_shift.sdc \
+	    --work $(WORK_HOME)/clock_report || own=1; \
+	  python3 scripts/vt_share.py --start $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
+	    --work $(WORK_HOME)/vt_share || own=1; \
+	  python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --routed || own=1; \
+	  python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --out signoff/$(DESIGN).power.toml --check || own=1; \
+	  exit $$own; } > $(WORK_HOME)/own_checks.log 2>&1 & own_checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/check_views.py $(VIEW_CHECK) || status=1; \
-	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
-	  --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || status=1; \
-	python3 scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --model $(MACRO_MODEL) \
-	  --work $(WORK_HOME)/four_state || status=1; \
-	python3 scripts/clock_report.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
-	  --sdc func=constraints/jihlava_nfc_func.sdc --sdc shift=constraints/jihlava_nfc_shift.sdc \
-	  --work $(WORK_HOME)/clock_report || status=1; \
-	python3 scripts/vt_share.py --start $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
-	  --work $(WORK_HOME)/vt_share || status=1; \
-	python3 scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb --routed || status=1; \
-	python3 scripts/power_sources.py --odb $(RESULTS)/6_final.odb --out signoff/$(DESIGN).power.toml --check || status=1; \
+	wait $$own_checks || status=1; \
+	cat $(WORK_HOME)/own_checks.log; \
 	exit $$status
 
 # The feed points follow the M9 straps, so they are written again whenever the
