@@ -18,7 +18,9 @@ route-2    8215101 global route    +3.2      0          met         0        \- 
 full-1     494b5d9 sign-off        +24.9     0          -13.4       0        0     10,728  full_1.rst
 full-2     9a4604e GDS             \-        \-         \-          0        0     \-      full_2.rst (clock report only)
 full-3     a93d025 sign-off        +15.1     0          -4.0        0        0     10,764  full_3.rst
-full-4     a4d25a2 sign-off        +28.3     0          -5.5        0        0     10,685  full_4.rst (reference)
+full-4     a4d25a2 sign-off        +28.3     0          -5.5        0        0     10,685  full_4.rst
+cts-6      ea8159b global route    +0.3      0          +5.0        0        \-    \-      cts_6.rst (cts-3 to cts-5 too)
+eco-1      3e5bcf0 ECO on full-4   +28.4     0          +2.1        0        0     \-      eco_1.rst (slack and electrical only)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered
