@@ -93,10 +93,10 @@ on the placed database and scripts/check_floorplan.py.
 
 | target | result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | ORFS stages in build/flow, each saving its database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | ORFS stages in build/flow, each saving its database; `eco` repairs slew, capacitance and hold in both modes on the extracted routed wires and routes the changes |
 | `make layout-image` | the routed picture of cells, clock tree, macros and pins from the final database |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and both SDCs in build/flow/views |
-| `make signoff` | the whole `signoff run`, then the project's own checks: scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points |
+| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, both mode SDCs written from the final database, the pin table and the clock and timing reports for integration, in build/flow/views |
+| `make signoff` | every stage, the views, the whole `signoff run` and beside it the project's own checks: the views read back, scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points (`SIGNOFF_ARGS=--record` for a reference run) |
 | `make power-sources` | the sign-off feed points, generated from the bump pattern and the grid |
 | `make model` | the Murphi models of the descriptor protocol |
 | `make ir-estimate` | OpenROAD static IR on the placed database |
