@@ -31,7 +31,7 @@ all: final
 # A stage runs again only when the hash of its inputs changes. The hash file is
 # rewritten only then, so its date follows the content.
 $(STAMPS)/%.inputs: FORCE
-	@mkdir -p "$$(readlink -m build)/flow/stamps"
+	@mkdir -p $(STAMPS)
 	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(ORFS_SETTINGS) $(DONT_USE_CELLS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
