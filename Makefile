@@ -25,7 +25,7 @@ ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
-.PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
 all: final
 
 # A stage runs again only when the hash of its inputs changes. The hash file is
@@ -240,6 +240,16 @@ signoff: views layout-image
 	wait $$own_checks || status=1; \
 	cat $(WORK_HOME)/own_checks.log; \
 	exit $$status
+
+# Cells by unit: the flow's synthesis with the hierarchy kept, in a work
+# folder of its own, summed by scripts/unit_stat.py.
+UNIT_WORK := $(CURDIR)/build/unit_cells
+unit-cells: $(SYNTH_INPUTS)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(UNIT_WORK) \
+	  NUM_CORES=8 'DONT_USE_CELLS=$(DONT_USE_CELLS)' SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(UNIT_WORK)/results/asap7/$(DESIGN)/base/1_2_yosys.v
+	python3 scripts/unit_stat.py $(UNIT_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt \
+	  --csv $(UNIT_WORK)/unit_cells.csv
 
 # The feed points follow the M9 straps, so they are written again whenever the
 # grid changes. make signoff fails while they differ from the routed grid.
