@@ -119,13 +119,52 @@ foreach inst $changed {
     }
   }
 }
+
+# A pin beside a rerouted net kept its old wire, and the router then found no
+# access point for it (DRT-1231 on run full-5, the scan enable pin of a flop
+# whose scan input took a hold buffer). Every signal net of a cell on a
+# rerouted net, and of a cell that abuts a changed cell, is routed again too.
+# Clock nets keep their wires, so that the tree's timing stays as it was.
+set touched [dict create]
+dict for {name net} $nets {
+  foreach iterm [$net getITerms] {
+    dict set touched [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+foreach neighbor [$block getInsts] {
+  if {[[$neighbor getMaster] isBlock]} continue
+  set other [$neighbor getBBox]
+  lassign [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]] left bottom right top
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$right >= $x_min && $left <= $x_max && $top >= $y_min && $bottom <= $y_max} {
+      dict set touched [$neighbor getName] $neighbor
+      break
+    }
+  }
+}
+dict for {name inst} $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO $step: [dict size $nets] nets to route again"
+puts "ECO $step: [dict size $touched] cells beside the changes, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$step.rpt
 
 if {$step eq "func"} {
