@@ -73,10 +73,11 @@ foreach inst [$block getInsts] {
 }
 
 # Margins count on extracted wires, which sign-off reads too. The setup margin
-# keeps the hold buffers off paths that are close at SS.
+# keeps the hold buffers off paths that are close at SS. The hold margin covers
+# the detailed route of the whole design below, which moves slack by a few ps.
 if {$step eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -hold -hold_margin 2 -setup_margin 10 -verbose
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 }
 
 # In shift mode OpenSTA passes no clock through a clock gate whose test enable
@@ -120,39 +121,14 @@ foreach inst $changed {
   }
 }
 
-# A pin beside a rerouted net kept its old wire, and the router then found no
-# access point for it (DRT-1231 on run full-5, the scan enable pin of a flop
-# whose scan input took a hold buffer). Every signal net of a cell on a
-# rerouted net, and of a cell that abuts a changed cell, is routed again too.
-# Clock nets keep their wires, so that the tree's timing stays as it was.
-set touched [dict create]
-dict for {name net} $nets {
-  foreach iterm [$net getITerms] {
-    dict set touched [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set boxes [lmap inst $changed {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-}]
-foreach neighbor [$block getInsts] {
-  if {[[$neighbor getMaster] isBlock]} continue
-  set other [$neighbor getBBox]
-  lassign [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]] left bottom right top
-  foreach box $boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$right >= $x_min && $left <= $x_max && $top >= $y_min && $bottom <= $y_max} {
-      dict set touched [$neighbor getName] $neighbor
-      break
-    }
-  }
-}
-dict for {name inst} $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+# The router stopped twice on run full-5 with DRT-1231, no access point on the
+# scan enable pin of a flop that no change touched, first with only the
+# changed nets unrouted and then with every net of the cells beside them too.
+# Before the last detailed route every wire goes, and the router takes the
+# whole design again along the kept guides.
+if {$step eq "shift"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
   }
@@ -164,7 +140,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO $step: [dict size $touched] cells beside the changes, [dict size $nets] nets to route again"
+puts "ECO $step: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$step.rpt
 
 if {$step eq "func"} {
@@ -172,9 +148,8 @@ if {$step eq "func"} {
   exit
 }
 
-# The router passes over the whole die again, though only these nets lost
-# their wires. On run full-4 that took 27 minutes and 32 GB at 8 threads,
-# as much memory as the first detailed route.
+# On run full-4, with only the changed nets unrouted, this took 27 minutes and
+# 32 GB at 8 threads.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 9010 "the ECO left unrouted nets"
