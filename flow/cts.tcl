@@ -196,6 +196,95 @@ dict for {name location} $::clock_root_locations {
 estimate_parasitics -placement
 report_insertion "root rebuilt"
 
+# LEAF INPUTS ACROSS MACROS
+# The placement estimate draws a leaf's input wire straight over the macros.
+# In run full-5 a clk_h leaf split off to the channel east of channel 2's page
+# buffers stayed on its tree buffer 56 um away on the west side. The route went
+# round the south end of both macros, and the wire to its chain took 43 ps with
+# 135 ps slew at SS, against 10 ps and 44 ps estimated, so its eight sinks came
+# out 20 ps after the rest of clk_h. A leaf over 40 um from its tree buffer
+# whose two L-shaped routes both cross a macro moves to the tree buffer of its
+# clock, within 60 um and clear of the macros, that is closest in arrival.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc leg_crosses_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$y1 == $y2} {
+      if {$y1 > $bottom && $y1 < $top && max($x1, $x2) > $left && min($x1, $x2) < $right} {
+        return 1
+      }
+    } elseif {$x1 > $left && $x1 < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc around_macro {from to} {
+  set from_box [$from getBBox]
+  set to_box [$to getBBox]
+  set x1 [expr {([$from_box xMin] + [$from_box xMax]) / 2}]
+  set y1 [expr {([$from_box yMin] + [$from_box yMax]) / 2}]
+  set x2 [expr {([$to_box xMin] + [$to_box xMax]) / 2}]
+  set y2 [expr {([$to_box yMin] + [$to_box yMax]) / 2}]
+  set first [expr {[leg_crosses_macro $x1 $y1 $x2 $y1] || [leg_crosses_macro $x2 $y1 $x2 $y2]}]
+  set second [expr {[leg_crosses_macro $x1 $y1 $x1 $y2] || [leg_crosses_macro $x1 $y2 $x2 $y2]}]
+  return [expr {$first && $second}]
+}
+
+proc distance_um {from to} {
+  lassign [$from getLocation] x1 y1
+  lassign [$to getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc output_arrival {inst clock} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/Y"] vertices] 0] rise 1]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+set rehung 0
+foreach {mux clock} {u_mux_c clk_core u_mux_h clk_h u_mux_q clk_q} {
+  set cells [root_buffers [[[$block findInst u_clock_reset.$mux.u_cell] findITerm Y] getNet]]
+  set tree {}
+  foreach inst $cells {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+      dict set tree $inst [output_arrival $inst $clock]
+    }
+  }
+  foreach leaf $cells {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set input [$leaf findITerm A]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![dict exists $tree $driver] || [distance_um $driver $leaf] <= 40 || ![around_macro $driver $leaf]} continue
+    set best ""
+    dict for {candidate arrival} $tree {
+      if {$candidate eq $driver || [distance_um $candidate $leaf] > 60 || [around_macro $candidate $leaf]} continue
+      set gap [expr {abs($arrival - [dict get $tree $driver])}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $candidate]
+      }
+    }
+    if {$best eq ""} {
+      puts "cts: [$leaf getName] stays on [$driver getName] across a macro, no tree buffer clear of it"
+      continue
+    }
+    $input connect [[[lindex $best 1] findITerm Y] getNet]
+    puts [format "cts: %s moved from %s to %s across a macro, %.0f ps apart" \
+      [$leaf getName] [$driver getName] [[lindex $best 1] getName] [lindex $best 0]]
+    incr rehung
+  }
+}
+estimate_parasitics -placement
+puts "cts: $rehung leaves moved off tree buffers across a macro"
+
 # ROOT PADDING
 # Buffers go in series between a mux and its tree until the clock's mean,
 # earliest or latest sink reaches its aim. The buffers stay beside the mux.
@@ -263,8 +352,18 @@ proc pad_root {mux clock statistic target} {
 # which re-read it on every pass and counted 18 ps a buffer, chains that
 # overshot moved the reference and clk_core ran from 373 to 459 ps. The
 # buffer's delay is now measured after each pass.
+#
+# A BUFx4 at a leaf input takes 26 to 35 ps, more than the 17 ps between a
+# crossing group's floor and 5 ps past the latest sink. In run full-5, 1,170
+# of the 1,985 clk_core crossing registers stayed 3 to 18 ps under their floor
+# (325 to 340 ps routed, abort_c at 329 ps), whole leaves of them, since the
+# next BUFx4 would have overshot. The BUFx4 chain now stops short, and one
+# BUFx2 makes up the rest. Its first guesses are its delay at a clk_core leaf
+# input of full-5, 9 ps in SLVT and 16 ps in LVT, measured again after each
+# pass.
 set ::leaf_windows {clk_core 30 clk_h 20 clk_q 20}
 set ::crossing_window 12
+set ::fine_pad_steps {BUFx2_ASAP7_75t_SL 9 BUFx2_ASAP7_75t_L 16}
 
 # Registers at either end of a path between clk_core and a divided clock
 proc crossing_registers {} {
@@ -346,15 +445,22 @@ proc pad_step {clock pads} {
 proc balance_leaves {clock} {
   # The first pass counts 28 ps a buffer, which errs on the short side.
   set step 28
+  set fine_steps $::fine_pad_steps
   set padded 0
+  set fine_count 0
   set latest ""
   set pads {}
+  set fine_pads {}
   for {set pass 0} {$pass < 3} {incr pass} {
     set groups [sink_groups $clock]
     if {$pads ne ""} {
       set step [pad_step $clock $pads]
       set pads {}
     }
+    dict for {cell names} $fine_pads {
+      dict set fine_steps $cell [pad_step $clock $names]
+    }
+    set fine_pads {}
     if {$latest eq ""} {
       set latest 0
       dict for {driver sinks} $groups {
@@ -375,12 +481,43 @@ proc balance_leaves {clock} {
       set deficit [tcl::mathfunc::max {*}[lmap sink $chained {expr {$latest - [lindex $sink 2] - [lindex $sink 1]}}]]
       if {$deficit <= 0} continue
       set room [expr {$latest + 5 - [tcl::mathfunc::max {*}[lmap sink $chained {lindex $sink 1}]]}]
-      set count [expr {min(int(ceil($deficit / $step)), int(floor($room / $step)))}]
-      if {$count <= 0} continue
+      set count [expr {max(0, min(int(floor($deficit / $step)), int(floor($room / $step))))}]
+      set rest [expr {$deficit - $count * $step}]
+      set rest_room [expr {$room - $count * $step}]
+
+      # Shortest BUFx2 that covers the rest, else another BUFx4, else the
+      # longest BUFx2 that fits
+      set fine ""
+      if {$rest > 0} {
+        dict for {cell delay} $fine_steps {
+          if {$delay >= $rest && $delay <= $rest_room && ($fine eq "" || $delay < [dict get $fine_steps $fine])} {
+            set fine $cell
+          }
+        }
+        if {$fine eq "" && $step <= $rest_room} {
+          incr count
+        } elseif {$fine eq ""} {
+          dict for {cell delay} $fine_steps {
+            if {$delay <= $rest_room && ($fine eq "" || $delay > [dict get $fine_steps $fine])} {
+              set fine $cell
+            }
+          }
+        }
+      }
+      if {$count == 0 && $fine eq ""} continue
+
       set name "clkleaf_${clock}_${pass}_[incr padded]"
+      set coarse_width [$::clock_pad_cell getWidth]
       if {$leaf} {
         set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-        insert_pad_chain [$input getNet] [list $input] $count $driver $name
+        lassign [$driver getLocation] x y
+        if {$count > 0} {
+          insert_pad_chain [$input getNet] [list $input] $count $driver $name
+        }
+        if {$fine ne ""} {
+          insert_pad_chain [$input getNet] [list $input] 1 $driver ${name}_fine \
+            [list [expr {$x - $count * $coarse_width}] $y] [[ord::get_db] findMaster $fine]
+        }
       } else {
         # The chain stands beside its sinks, so that it drives their wires
         # and the tree buffer only the chain's input.
@@ -391,17 +528,30 @@ proc balance_leaves {clock} {
           set x_sum [expr {$x_sum + $x}]
           set y_sum [expr {$y_sum + $y}]
         }
-        set location [list [expr {$x_sum / [llength $chained]}] [expr {$y_sum / [llength $chained]}]]
-        insert_pad_chain [[lindex $chained 0 0] getNet] [lmap sink $chained {lindex $sink 0}] $count $driver $name $location
+        set x [expr {$x_sum / [llength $chained]}]
+        set y [expr {$y_sum / [llength $chained]}]
+        set loads [lmap sink $chained {lindex $sink 0}]
+        if {$count > 0} {
+          insert_pad_chain [[lindex $chained 0 0] getNet] $loads $count $driver $name [list $x $y]
+        }
+        if {$fine ne ""} {
+          insert_pad_chain [[lindex $chained 0 0] getNet] $loads 1 $driver ${name}_fine \
+            [list [expr {$x - $count * $coarse_width}] $y] [[ord::get_db] findMaster $fine]
+        }
       }
       for {set index 0} {$index < $count} {incr index} {
         lappend pads ${name}_$index
       }
+      if {$fine ne ""} {
+        dict lappend fine_pads $fine ${name}_fine_0
+        incr fine_count
+      }
     }
-    if {$pads eq ""} break
+    if {$pads eq "" && $fine_pads eq ""} break
     estimate_parasitics -placement
   }
-  puts [format "cts: %s leaves balanced with %d delay chains, %.1f ps a buffer" $clock $padded $step]
+  puts [format "cts: %s leaves balanced with %d delay chains, %.1f ps a buffer, %d with a BUFx2 (%s)" \
+    $clock $padded $step $fine_count [join [lmap {cell delay} $fine_steps {format "%s %.1f ps" $cell $delay}] ", "]]
 }
 
 foreach clock {clk_core clk_h clk_q} {
@@ -413,9 +563,12 @@ report_insertion "leaves balanced"
 # earliest at 364 to 366 ps, which puts the crossing registers at the facing
 # ends of their windows. The aims are in the flow's estimate. In run full-4 the
 # routed latest clk_core sink came out 24 ps under that estimate, the earliest
-# clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. A BUFx4
+# clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. In run
+# full-5 the latest clk_core sink came out 17 ps under (372 to 355 ps, over
+# the window), so clk_core aims at 361 ps. The last pad lands up to 5 ps to
+# either side, which keeps the routed latest sink at or under 348 ps. A BUFx4
 # pad is about 24 ps, so the last 20 ps are made up with a BUFx2.
-pad_root u_mux_c clk_core latest 370
+pad_root u_mux_c clk_core latest 361
 pad_root u_mux_h clk_h earliest 364
 pad_root u_mux_q clk_q earliest 368
 
@@ -457,8 +610,13 @@ foreach {mux clock} {u_mux_h clk_h u_mux_q clk_q} {
 #
 # The macro pin's 25 fF and up to 60 um of wire make the driver far slower
 # than a buffer in the tree. In run full-4 the pins landed 35 to 65 ps after
-# their aims, which put the descriptor caches at 435 to 440 ps routed. The
-# first choice uses 15 ps plus 0.4 ps/um. The taps are then chosen again from
+# their aims, which put the descriptor caches at 435 to 440 ps routed. In run
+# full-5 the estimate of such a wire still missed by up to 37 ps (descriptor
+# cache 0, 102 um from its tap: 89 ps estimated, 52 ps routed), since the
+# pin's load sits at the far end. A second BUFx12 therefore stands beside each
+# macro pin, and the long wire carries only its input, which the estimate
+# followed within a few ps on the leaf inputs of full-5. The
+# first choice uses 35 ps plus 0.4 ps/um. The taps are then chosen again from
 # each pin's estimated arrival, taking the latest tap that does not pass the
 # aim, and BUFx2 buffers ahead of the driver make up what is left. Tree
 # buffers are 40 ps or more apart in arrival, and in run cts-5 the taps alone
@@ -515,7 +673,7 @@ foreach entry $::sram_clock_pins {
     set aim [lindex [slow_insertion $clock] 0]
   }
   set pin_box [[$macro findITerm clk] getBBox]
-  set best [choose_tap $tree_pins $clock $pin_box 15 $aim]
+  set best [choose_tap $tree_pins $clock $pin_box 35 $aim]
   if {$best eq ""} {
     utl::error FLW 9024 "no $clock tree buffer for the clock pin of $name"
   }
@@ -525,7 +683,14 @@ foreach entry $::sram_clock_pins {
   $driver_net setSigType CLOCK
   [$driver findITerm A] connect [[$inst findITerm Y] getNet]
   [$driver findITerm Y] connect $driver_net
-  [$macro findITerm clk] connect $driver_net
+  set repeater [odb::dbInst_create $block $sram_driver_cell "[$driver getName]_pin"]
+  set pin_net [odb::dbNet_create $block "[$driver getName]_pin_net"]
+  $pin_net setSigType CLOCK
+  [$repeater findITerm A] connect $driver_net
+  [$repeater findITerm Y] connect $pin_net
+  [$macro findITerm clk] connect $pin_net
+  $repeater setLocation [expr {[$pin_box xMin] - [$sram_driver_cell getWidth]}] [$pin_box yMin]
+  $repeater setPlacementStatus PLACED
   place_beside $driver $inst
   dict set taps $name [list $clock $aim $pin_box $driver $inst $arrival $distance]
 }
