@@ -361,6 +361,11 @@ proc pad_root {mux clock statistic target} {
 # BUFx2 makes up the rest. Its first guesses are its delay at a clk_core leaf
 # input of full-5, 9 ps in SLVT and 16 ps in LVT, measured again after each
 # pass.
+#
+# Each pass is legalized before it is measured. In run cts-7 the chains were
+# legalized only after the script, and the u_sector_framer transmit tree went
+# from 335 to 368 ps to 331 to 377 ps, because its tree buffer nets, with
+# branches of 60 to 80 um, changed shape as the stacked chain buffers moved.
 set ::leaf_windows {clk_core 30 clk_h 20 clk_q 20}
 set ::crossing_window 12
 set ::fine_pad_steps {BUFx2_ASAP7_75t_SL 9 BUFx2_ASAP7_75t_L 16}
@@ -548,6 +553,7 @@ proc balance_leaves {clock} {
       }
     }
     if {$pads eq "" && $fine_pads eq ""} break
+    detailed_placement
     estimate_parasitics -placement
   }
   puts [format "cts: %s leaves balanced with %d delay chains, %.1f ps a buffer, %d with a BUFx2 (%s)" \
@@ -565,9 +571,10 @@ report_insertion "leaves balanced"
 # routed latest clk_core sink came out 24 ps under that estimate, the earliest
 # clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. In run
 # full-5 the latest clk_core sink came out 17 ps under (372 to 355 ps, over
-# the window), so clk_core aims at 361 ps. The last pad lands up to 5 ps to
-# either side, which keeps the routed latest sink at or under 348 ps. A BUFx4
-# pad is about 24 ps, so the last 20 ps are made up with a BUFx2.
+# the window), so clk_core aims at 361 ps, 344 ps routed. A BUFx4 pad is about
+# 24 ps, so the last 20 ps are made up with a BUFx2. Even in SLVT that adds
+# 14 ps, and in run cts-7 it took the latest sink from 353 to 367 ps, which is
+# 350 ps routed at full-5's offset.
 pad_root u_mux_c clk_core latest 361
 pad_root u_mux_h clk_h earliest 364
 pad_root u_mux_q clk_q earliest 368
@@ -742,4 +749,6 @@ dict for {name tap} $taps {
     $name [$inst getName] $arrival $distance [macro_arrival $name $clock] $aim]
 }
 
+detailed_placement
+estimate_parasitics -placement
 report_insertion "tree done"
