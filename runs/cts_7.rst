@@ -1,7 +1,7 @@
 cts-7 and cts-8: full-5's routed clock misses
 =============================================
 
-The tree script of commits a83c33f (cts-7) and a11d5f1 (cts-8), each run on a
+The tree script of commits f393a4d (cts-7) and 3fb15a9 (cts-8), each run on a
 copy of full-5's placed database (commit 6cbc432, same flow otherwise) at 4
 threads: ``make cts``, then the ORFS global route step alone
 (``do-5_1_grt`` with the route rule's settings). Neither run was routed in
