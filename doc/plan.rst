@@ -152,6 +152,70 @@ On these estimates depth 4 comes nearest. The depth does not limit throughput,
 because a channel only needs the operation on the NAND bus and the jobs of the
 next one to keep its buffers busy.
 
+Measured size
+~~~~~~~~~~~~~
+
+The requirements estimate about 50,000 placed cells. The design measures
+68,453 cells after synthesis and 67,622 after placement at OPQ_DEPTH 4, with
+11,613 flops, in run full-5. The flow's synthesis is flat, so its netlist
+names the unit of each flop but not of the logic. ``make unit-cells`` runs
+the same synthesis with the hierarchy kept, which gives the split by unit.
+Its total is 7% above the flat one, since logic is not shared across unit
+boundaries there.
+
+=========================== ======= ======== ======= ======
+unit                        planned measured flops   macros
+=========================== ======= ======== ======= ======
+clock_reset                 300     58       19      0
+ahb_regs                    4,000   3,281    459     0
+descriptor_engine           7,000   8,792    1,180   0
+descriptor_cache x4         800     620      132     4
+axi_master                  3,000   6,426    1,022   0
+scatter_gather              5,000   5,939    501     0
+host_fifo x2                2,000   5,825    1,038   0
+operation_queue x4          7,700   8,424    1,592   0
+cycle_generator x4          10,000  10,445   1,976   0
+page_buffer x4              3,000   12,692   2,068   8
+sector_framer               8,000   10,870   1,636   0
+top level                   \-      17       0       0
+total                       50,800  73,389   11,623  12
+=========================== ======= ======== ======= ======
+
+The planned column is at OPQ_DEPTH 8 and the measured one at 4, from ``make
+unit-cells`` on the RTL of run full-5. The flop column counts the ten clock
+gates too.
+
+The page buffers, host FIFOs and AXI master hold most of the excess. Every
+stored bit of a queue or crossing FIFO costs a flop and a hold multiplexer,
+because an ASAP7 flop has no enable, and the page buffers hold four crossing
+FIFOs each (job, grant, fill and drain). Nothing was taken out to reach the estimate, which stays in the
+README as the estimate.
+
+The clock tree and the hold buffers then take the design from 67,622 placed
+cells to 83,644 in the final netlist of run full-5, as below
+(scripts/cell_count.py, which groups the cells by the names that each flow
+step gives them).
+
+=============================== ======= ===================================
+group                           cells   added by
+=============================== ======= ===================================
+logic                           51,019  synthesis
+flops and clock gates           11,613  synthesis
+ties and clock muxes            480     synthesis and floorplan
+port buffers                    1,230   floorplan
+repair buffers                  3,356   placement, global route and ECO
+clock tree                      1,986   clock tree
+hold buffers                    13,948  clock tree, global route and ECO
+SRAM macros                     12      \-
+total                           83,644
+=============================== ======= ===================================
+
+The hold buffers are far over the 3,433 to 7,785 planned above. Followed
+through their chains in the final netlist, 3,124 of them lead only to scan
+inputs, 1,056 to scan inputs and logic, 1,289 to flop data inputs and 8,125
+to logic alone. The flow repairs shift paths too, since it leaves the scan
+enable free. Why the logic paths take so many has not been traced yet.
+
 Clocks
 ------
 
@@ -305,6 +369,30 @@ clk_q       395 to 439       398 to 437       66, then 78
 The clk_core crossing registers spread over 35 ps there, against 12 ps in the
 flow's estimate, and the late ends of clk_core and clk_h are SRAM clock pins.
 Both crossings and the SRAM pins are still to be closed.
+
+Run full-5 routed the cts-6 tree. Its clock report at SS on the extracted
+database gave clk_core 322 to 355 ps, clk_h 348 to 430 ps and clk_q 370 to
+413 ps, with crossing skews of 102 and 81 ps. Four causes stood behind the
+misses (run record cts-7):
+
+* four split clk_h leaves east of channel 2's page buffers hung on a tree
+  buffer west of them, and the route around the macros made their eight
+  sinks 20 ps late,
+* 1,170 clk_core crossing registers stayed under their floor, because one
+  more BUFx4 in a chain would have passed the latest sink,
+* descriptor cache 0's 102 um clock wire was estimated 37 ps slower than it
+  routed,
+* the latest clk_core sink came out 17 ps under the flow's estimate, not the
+  24 ps of full-4.
+
+The tree script now moves such leaves to a tree buffer clear of the macros,
+ends a short chain with a BUFx2, drives each SRAM clock pin through a second
+BUFx12 beside the pin and aims clk_core's latest sink at 361 ps in its
+estimate. At global route (run cts-8) and moved by full-5's median offsets to
+its routed figures, the prediction is clk_core 317 to 355 ps, clk_h 366 to
+404 ps and clk_q 372 to 398 ps, with crossing skews of 53 and 56 ps. The
+latest clk_core sink is still about 5 ps over its window, since the smallest
+root pad (14 ps) overshoots the aim. That tree has not been routed yet.
 
 Resets
 ------
@@ -661,3 +749,19 @@ outline is frozen with it: a die of 288.468 x 146.07 um (42,136.5 um2) and a
 core of 284.148 x 141.75 um (40,278.0 um2) at 53.0% starting utilization
 (full-1). After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and is recorded here with that reason.
+
+================ =================================== ================================
+commit           change                              reason
+================ =================================== ================================
+588fc16          assertions in page_buffer and       they fired before any reset in
+                 axi_master wait for the first       Verilator runs with random
+                 reset                               initial state
+bf32ed9          43 registers that hold a constant   the rtl check of run full-4
+                 after reset are taken out, with     listed them without a partner in
+                 their bits tied to zero at the      the netlist, and every register
+                 ports and in the records            that reads them then failed to
+                                                     match (2,615 registers)
+================ =================================== ================================
+
+Both changes keep every port and record format. The bench, coverage and
+mutant checks have run in CI on every landing since.
