@@ -10,6 +10,7 @@ from openroad import Design, Tech
 UTILIZATION = 0.53
 ASPECT = 2.0                  # width over height, long edges north and south
 CORE_MARGIN = 2.16            # um, eight rows, room for the edge pins
+FROZEN_CORE = (284.148, 141.75)   # um, die 288.468 x 146.07
 
 # MACRO SPACING
 # Every macro gets a keep-out of four rows on each side. The pin edge of each
@@ -80,13 +81,18 @@ for inst in block.getInsts():
     else:
         cell_area += area
 
-core_area = (cell_area + macro_area) / UTILIZATION
-core_height = snap(math.sqrt(core_area / ASPECT), row_height)
-core_width = snap(core_area / core_height, site_width)
+# The outline is frozen with the RTL, from the core that full-1's netlist
+# gave at UTILIZATION and ASPECT. Sized afresh from each netlist, the die of run
+# full-5 came out four sites wider and missed the frozen die area.
+core_width = FROZEN_CORE[0]
+core_height = FROZEN_CORE[1]
+if abs(snap(core_width, site_width) - core_width) > 1e-6 or abs(snap(core_height, row_height) - core_height) > 1e-6:
+    fail(f"frozen core {core_width} x {core_height} um is off the site grid")
 die_width = core_width + 2 * CORE_MARGIN
 die_height = core_height + 2 * CORE_MARGIN
 print(f"floorplan.py: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
-      f"core {core_width:.3f} x {core_height:.3f} um", flush=True)
+      f"core {core_width:.3f} x {core_height:.3f} um, "
+      f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}%", flush=True)
 
 tcl(f"initialize_floorplan -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
     f"-core_area {{{CORE_MARGIN} {CORE_MARGIN} {CORE_MARGIN + core_width:.3f} "
