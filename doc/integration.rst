@@ -8,7 +8,7 @@ streams on the east edge. These notes give what the chip must provide around
 it to place and time the block. The ports and registers are specified in the
 Jihlava-NFC interface, and the floorplan and budgets in the Jihlava-NFC plan.
 
-Figures below come from run full-4 (the flow of commit a4d25a2), which is not
+Figures below come from run full-5 (the flow of commit 6d54426), which is not
 yet signed off. Its open items stand in the sign-off pending list. The views
 are rebuilt from whichever run is handed over, and its figures replace these.
 
@@ -27,53 +27,53 @@ running south to north. The pin placer mixes the bits of an interface's ports
 within the interface's region, so extents of one interface overlap. The
 position of every pin is in ``reports/pins.csv`` of the views.
 
-.. Printed by scripts/pin_table.py from the final database of run full-4.
+.. Printed by scripts/pin_table.py from the final database of run full-5.
 
 ===== ======= ====== ==== ======================= =====
 edge  from um to um  pins port                    layer
 ===== ======= ====== ==== ======================= =====
-north 20.17   162.25 64   ``m_axi_araddr[63:0]``  M5
-north 35.63   109.74 3    ``m_axi_awid[2:0]``     M5
-north 36.30   153.04 2    ``m_axi_awburst[1:0]``  M5
-north 47.15   111.28 3    ``m_axi_awsize[2:0]``   M5
-north 48.01   156.11 8    ``m_axi_arlen[7:0]``    M5
-north 52.33   162.92 8    ``m_axi_awlen[7:0]``    M5
-north 53.68   161.96 64   ``m_axi_awaddr[63:0]``  M5
-north 68.46   79.40  3    ``m_axi_arsize[2:0]``   M5
-north 74.89   135.37 128  ``m_axi_rdata[127:0]``  M5
-north 109.45  152.46 2    ``m_axi_arburst[1:0]``  M5
-north 134.51  134.51 1    ``m_axi_rvalid``        M5
-north 134.60  134.60 1    ``m_axi_rready``        M5
-north 135.18  135.18 1    ``m_axi_rlast``         M5
-north 135.28  136.33 3    ``m_axi_rid[2:0]``      M5
-north 136.24  223.31 2    ``m_axi_rresp[1:0]``    M5
-north 150.54  151.21 3    ``m_axi_arid[2:0]``     M5
-north 150.92  150.92 1    ``m_axi_arready``       M5
-north 151.02  151.02 1    ``m_axi_arvalid``       M5
-north 153.32  153.32 1    ``m_axi_awready``       M5
-north 153.42  153.42 1    ``m_axi_awvalid``       M5
-north 154.86  154.86 1    ``m_axi_bready``        M5
-north 154.96  154.96 1    ``m_axi_bvalid``        M5
-north 155.53  222.83 2    ``m_axi_bresp[1:0]``    M5
-north 187.60  228.01 128  ``m_axi_wdata[127:0]``  M5
-north 206.99  206.99 1    ``m_axi_wready``        M5
-north 207.28  207.28 1    ``m_axi_wvalid``        M5
-north 208.62  215.82 16   ``m_axi_wstrb[15:0]``   M5
-north 209.77  209.77 1    ``m_axi_wlast``         M5
-north 223.02  223.21 3    ``m_axi_bid[2:0]``      M5
-north 228.11  282.25 32   ``ahb_haddr[31:0]``     M5
-north 228.97  231.95 32   ``ahb_hrdata[31:0]``    M5
-north 232.04  232.04 1    ``ahb_hready``          M5
-north 232.14  232.14 1    ``ahb_hreadyout``       M5
-north 232.24  232.24 1    ``ahb_hresp``           M5
-north 232.33  232.33 1    ``ahb_hsel``            M5
-north 232.43  279.18 2    ``ahb_htrans[1:0]``     M5
-north 232.52  235.50 32   ``ahb_hwdata[31:0]``    M5
-north 235.60  235.60 1    ``ahb_hwrite``          M5
-north 235.69  235.98 4    ``irq[3:0]``            M5
-north 279.28  279.47 3    ``ahb_hsize[2:0]``      M5
-north 279.56  279.85 4    ``ahb_hprot[3:0]``      M5
-north 279.95  280.14 3    ``ahb_hburst[2:0]``     M5
+north 6.25    216.88 64   ``m_axi_araddr[63:0]``  M5
+north 17.00   224.46 64   ``m_axi_awaddr[63:0]``  M5
+north 50.70   222.16 2    ``m_axi_arburst[1:0]``  M5
+north 113.77  155.53 128  ``m_axi_rdata[127:0]``  M5
+north 130.28  228.01 8    ``m_axi_awlen[7:0]``    M5
+north 151.12  154.96 3    ``m_axi_rid[2:0]``      M5
+north 152.17  216.68 2    ``m_axi_rresp[1:0]``    M5
+north 153.32  153.32 1    ``m_axi_rlast``         M5
+north 153.61  153.61 1    ``m_axi_rvalid``        M5
+north 154.28  154.28 1    ``m_axi_rready``        M5
+north 158.12  158.12 1    ``m_axi_arvalid``       M5
+north 158.41  158.41 1    ``m_axi_arready``       M5
+north 158.51  224.56 8    ``m_axi_arlen[7:0]``    M5
+north 158.70  160.24 3    ``m_axi_arid[2:0]``     M5
+north 160.52  216.49 2    ``m_axi_bresp[1:0]``    M5
+north 161.48  161.48 1    ``m_axi_awready``       M5
+north 162.25  162.25 1    ``m_axi_bvalid``        M5
+north 162.54  162.54 1    ``m_axi_bready``        M5
+north 162.64  162.64 1    ``m_axi_awvalid``       M5
+north 172.72  193.84 3    ``m_axi_arsize[2:0]``   M5
+north 172.91  175.69 2    ``m_axi_awburst[1:0]``  M5
+north 185.96  227.44 3    ``m_axi_awsize[2:0]``   M5
+north 203.44  203.44 1    ``m_axi_wready``        M5
+north 203.63  213.04 16   ``m_axi_wstrb[15:0]``   M5
+north 204.01  204.01 1    ``m_axi_wvalid``        M5
+north 209.77  228.20 128  ``m_axi_wdata[127:0]``  M5
+north 211.12  223.02 3    ``m_axi_awid[2:0]``     M5
+north 212.56  212.56 1    ``m_axi_wlast``         M5
+north 216.30  216.78 3    ``m_axi_bid[2:0]``      M5
+north 228.30  282.44 32   ``ahb_haddr[31:0]``     M5
+north 229.16  232.14 32   ``ahb_hrdata[31:0]``    M5
+north 232.24  232.24 1    ``ahb_hready``          M5
+north 232.33  232.33 1    ``ahb_hreadyout``       M5
+north 232.43  232.43 1    ``ahb_hresp``           M5
+north 232.52  232.52 1    ``ahb_hsel``            M5
+north 232.62  279.37 2    ``ahb_htrans[1:0]``     M5
+north 232.72  235.69 32   ``ahb_hwdata[31:0]``    M5
+north 235.79  235.79 1    ``ahb_hwrite``          M5
+north 235.88  236.17 4    ``irq[3:0]``            M5
+north 279.47  279.66 3    ``ahb_hsize[2:0]``      M5
+north 279.76  280.04 4    ``ahb_hprot[3:0]``      M5
+north 280.14  280.33 3    ``ahb_hburst[2:0]``     M5
 east  54.73   67.40  64   ``codec_tx_data[63:0]`` M4
 east  54.83   67.69  64   ``codec_rx_data[63:0]`` M4
 east  55.21   55.21  1    ``codec_rx_valid``      M4
@@ -85,68 +85,68 @@ east  61.16   61.16  1    ``codec_tx_ready``      M4
 east  63.37   63.37  1    ``codec_rx_ready``      M4
 east  66.92   66.92  1    ``codec_tx_last``       M4
 east  67.79   67.79  1    ``codec_flush``         M4
-south 14.51   69.32  64   ``phy0_tx_data[63:0]``  M5
-south 44.08   70.48  64   ``phy0_rx_data[63:0]``  M5
-south 67.50   70.67  4    ``phy0_ce_n[3:0]``      M5
-south 67.69   67.69  1    ``phy0_wp_n``           M5
-south 67.79   67.79  1    ``phy0_tx_valid``       M5
-south 67.88   67.88  1    ``phy0_tx_ready``       M5
-south 67.98   67.98  1    ``phy0_tx_last``        M5
-south 68.17   68.46  3    ``phy0_tx_kind[2:0]``   M5
-south 69.42   69.42  1    ``phy0_rx_valid``       M5
-south 69.52   69.52  1    ``phy0_rx_ready``       M5
-south 69.61   69.61  1    ``phy0_rx_last``        M5
-south 69.90   70.19  4    ``phy0_rb_n[3:0]``      M5
-south 70.28   70.28  1    ``phy0_flush``          M5
-south 72.78   84.59  64   ``phy1_rx_data[63:0]``  M5
-south 82.76   82.76  1    ``phy1_rx_last``        M5
-south 87.47   87.47  1    ``phy1_rx_valid``       M5
-south 87.56   87.56  1    ``phy1_rx_ready``       M5
-south 90.25   118.00 64   ``phy1_tx_data[63:0]``  M5
-south 113.87  113.87 1    ``phy1_tx_ready``       M5
-south 116.17  116.17 1    ``phy1_tx_last``        M5
-south 116.75  140.17 3    ``phy1_tx_kind[2:0]``   M5
-south 118.19  119.05 4    ``phy1_rb_n[3:0]``      M5
-south 119.24  119.24 1    ``phy1_flush``          M5
-south 119.53  120.78 4    ``phy1_ce_n[3:0]``      M5
-south 121.26  121.26 1    ``phy1_tx_valid``       M5
-south 127.88  127.88 1    ``phy1_wp_n``           M5
-south 147.08  147.08 1    ``clk_core``            M5
-south 147.18  147.18 1    ``scan_clk``            M5
-south 148.24  148.24 1    ``phy2_tx_valid``       M5
-south 148.33  168.01 3    ``phy2_tx_kind[2:0]``   M5
-south 155.34  155.34 1    ``phy2_wp_n``           M5
-south 161.00  161.58 4    ``phy2_rb_n[3:0]``      M5
-south 162.54  163.79 4    ``phy2_ce_n[3:0]``      M5
-south 162.83  187.69 64   ``phy2_tx_data[63:0]``  M5
-south 166.28  166.28 1    ``phy2_tx_last``        M5
-south 167.44  167.44 1    ``phy2_tx_ready``       M5
-south 168.20  168.20 1    ``phy2_flush``          M5
-south 184.14  184.14 1    ``phy2_rx_ready``       M5
-south 184.33  184.33 1    ``phy2_rx_valid``       M5
-south 184.81  202.76 64   ``phy2_rx_data[63:0]``  M5
-south 185.20  185.20 1    ``phy2_rx_last``        M5
-south 217.84  271.60 64   ``phy3_tx_data[63:0]``  M5
-south 218.03  219.95 3    ``phy3_tx_kind[2:0]``   M5
-south 218.12  221.48 4    ``phy3_rb_n[3:0]``      M5
-south 218.22  237.52 64   ``phy3_rx_data[63:0]``  M5
-south 218.41  221.87 4    ``phy3_ce_n[3:0]``      M5
-south 218.89  218.89 1    ``phy3_rx_last``        M5
-south 218.99  218.99 1    ``phy3_rx_valid``       M5
-south 219.66  219.66 1    ``phy3_flush``          M5
-south 220.43  220.43 1    ``phy3_rx_ready``       M5
-south 220.81  220.81 1    ``phy3_wp_n``           M5
-south 243.47  243.47 1    ``phy3_tx_last``        M5
-south 252.88  252.88 1    ``phy3_tx_valid``       M5
-south 253.16  253.16 1    ``phy3_tx_ready``       M5
+south 16.24   42.25  64   ``phy0_tx_data[63:0]``  M5
+south 37.64   37.64  1    ``phy0_tx_ready``       M5
+south 42.92   70.28  3    ``phy0_tx_kind[2:0]``   M5
+south 43.50   61.36  64   ``phy0_rx_data[63:0]``  M5
+south 43.60   43.60  1    ``phy0_tx_last``        M5
+south 61.55   61.55  1    ``phy0_rx_valid``       M5
+south 61.64   61.64  1    ``phy0_rx_ready``       M5
+south 61.74   61.74  1    ``phy0_rx_last``        M5
+south 64.24   64.24  1    ``phy0_flush``          M5
+south 68.84   69.32  4    ``phy0_rb_n[3:0]``      M5
+south 70.09   70.57  4    ``phy0_ce_n[3:0]``      M5
+south 70.19   70.19  1    ``phy0_wp_n``           M5
+south 70.67   70.67  1    ``phy0_tx_valid``       M5
+south 72.78   84.88  64   ``phy1_rx_data[63:0]``  M5
+south 77.00   105.52 64   ``phy1_tx_data[63:0]``  M5
+south 77.77   77.77  1    ``phy1_rx_last``        M5
+south 80.56   80.56  1    ``phy1_rx_ready``       M5
+south 80.65   80.65  1    ``phy1_rx_valid``       M5
+south 102.16  102.16 1    ``phy1_tx_last``        M5
+south 103.50  103.50 1    ``phy1_tx_ready``       M5
+south 106.28  106.28 1    ``phy1_tx_valid``       M5
+south 107.53  140.27 3    ``phy1_tx_kind[2:0]``   M5
+south 113.39  113.87 4    ``phy1_rb_n[3:0]``      M5
+south 115.31  115.31 1    ``phy1_flush``          M5
+south 115.88  117.23 4    ``phy1_ce_n[3:0]``      M5
+south 126.92  126.92 1    ``phy1_wp_n``           M5
+south 147.18  147.18 1    ``clk_core``            M5
+south 147.28  147.28 1    ``scan_clk``            M5
+south 148.43  148.43 1    ``phy2_wp_n``           M5
+south 156.88  156.88 1    ``phy2_tx_valid``       M5
+south 169.84  170.41 4    ``phy2_rb_n[3:0]``      M5
+south 172.52  172.52 1    ``phy2_flush``          M5
+south 172.62  173.48 4    ``phy2_ce_n[3:0]``      M5
+south 174.54  195.95 64   ``phy2_tx_data[63:0]``  M5
+south 176.56  215.92 3    ``phy2_tx_kind[2:0]``   M5
+south 177.23  177.23 1    ``phy2_tx_ready``       M5
+south 179.15  179.15 1    ``phy2_tx_last``        M5
+south 187.60  206.99 64   ``phy2_rx_data[63:0]``  M5
+south 187.88  187.88 1    ``phy2_rx_last``        M5
+south 188.36  188.36 1    ``phy2_rx_ready``       M5
+south 188.46  188.46 1    ``phy2_rx_valid``       M5
+south 217.93  236.56 64   ``phy3_rx_data[63:0]``  M5
+south 218.03  222.06 4    ``phy3_ce_n[3:0]``      M5
+south 218.12  218.12 1    ``phy3_rx_ready``       M5
+south 218.41  218.41 1    ``phy3_flush``          M5
+south 218.60  221.87 4    ``phy3_rb_n[3:0]``      M5
+south 219.47  219.47 1    ``phy3_rx_last``        M5
+south 219.66  219.66 1    ``phy3_wp_n``           M5
+south 221.10  221.10 1    ``phy3_rx_valid``       M5
+south 225.61  272.08 3    ``phy3_tx_kind[2:0]``   M5
+south 235.79  271.88 64   ``phy3_tx_data[63:0]``  M5
+south 241.84  241.84 1    ``phy3_tx_last``        M5
+south 242.80  242.80 1    ``phy3_tx_valid``       M5
+south 242.99  242.99 1    ``phy3_tx_ready``       M5
 west  54.73   54.73  1    ``rst_q_n``             M4
-west  54.83   56.27  16   ``scan_out[15:0]``      M4
-west  56.36   56.36  1    ``rst_core_n``          M4
-west  63.95   63.95  1    ``rst_h_n``             M4
-west  66.35   66.35  1    ``scan_mode``           M4
-west  66.73   66.73  1    ``clk_div_sync``        M4
-west  91.50   92.94  16   ``scan_in[15:0]``       M4
-west  93.04   93.04  1    ``scan_en``             M4
+west  54.83   91.50  16   ``scan_out[15:0]``      M4
+west  55.98   55.98  1    ``rst_core_n``          M4
+west  67.69   67.69  1    ``rst_h_n``             M4
+west  69.71   69.71  1    ``clk_div_sync``        M4
+west  70.00   70.00  1    ``scan_mode``           M4
+west  91.40   93.04  16   ``scan_in[15:0]``       M4
+west  92.94   92.94  1    ``scan_en``             M4
 ===== ======= ====== ==== ======================= =====
 
 Clocks
@@ -164,27 +164,30 @@ must therefore be balanced to the same root so that their clock arrives with
 the mean insertion below. The limits at SS are 300 to 350 ps for clk_core and
 360 to 420 ps for clk_h and clk_q, measured from the clk_core pin.
 
-.. From reports/clocks.csv of run full-4, written by scripts/clock_report.py.
+.. From reports/clocks.csv of run full-5, written by scripts/clock_report.py.
 
 ======== ====== ============ ========= =========== ============ ========= ===========
 clock    sinks  SS earliest  SS mean   SS latest   FF earliest  FF mean   FF latest
 ======== ====== ============ ========= =========== ============ ========= ===========
-clk_core 2,886  328.4        344.6     366.1       197.6        208.8     230.1
-clk_h    5,410  371.9        385.5     444.9       222.0        233.4     292.7
-clk_q    3,324  356.3        377.3     410.6       219.1        232.4     259.3
+clk_core 2,879  323.0        337.5     358.4       190.6        203.4     230.5
+clk_h    5,410  348.3        383.6     432.0       226.5        242.0     283.8
+clk_q    3,324  370.5        394.4     412.8       232.7        249.0     268.0
 ======== ====== ============ ========= =========== ============ ========= ===========
 
 All figures are in ps. The sinks include the page buffer and descriptor cache
-clock pins (8 on clk_core, 4 on clk_h). Skew within each clock is 38, 73 and
-54 ps at SS. The worst crossing skew is 105 ps between clk_core and clk_h and
-80 ps between clk_core and clk_q, against the specification's 80 ps. The
-latest clk_core and clk_h sinks and the earliest clk_q sink also lie outside
-their windows. These are open items of run full-4.
+clock pins (8 on clk_core, 4 on clk_h). Skew within each clock is 35, 84 and
+42 ps at SS. The worst crossing skew is 100 ps between clk_core and clk_h
+(u_host_fifo_to_host to u_axi_master.m_axi_wdata) and 83 ps between clk_core
+and clk_q (u_clock_reset.abort_c to a channel 3 page buffer job FIFO),
+against the specification's 80 ps. The latest clk_core sinks (109 above
+350 ps) and the earliest and latest clk_h sinks (descriptor cache 0's clock
+pin at 348 ps and eight AXI write data registers at about 430 ps) lie outside
+their windows. These are open items of run full-5.
 
 The Liberty models describe the clk_core ports only (see Views). Their arcs are
 measured from the clk_core pin and already contain the block's insertion, so
 integration must not add it again. The pin carries min_clock_tree_path and
-max_clock_tree_path values (21 to 405 ps at SS). The low end is the divider
+max_clock_tree_path values (20 to 359 ps at SS). The low end is the divider
 flops beside the pin, not an interface register, so the tree at the top is
 balanced to the means above.
 
@@ -193,9 +196,10 @@ Divider alignment
 
 clk_div_sync is an input on clk_core with 400 ps of the 1,000 ps period
 outside the block and a minimum delay of 0, like the codec ports. Its register
-is on the balanced clk_core tree, so the Liberty model gives it a setup of
--173 ps and a hold of 207 ps at SS (-118 ps and 136 ps at FF), both relative
-to the rising edge at the clk_core pin. A driver clocked from the same root
+is on the balanced clk_core tree (336 ps at SS), and its input carries hold
+buffers, so the Liberty model gives it a setup of -57 ps and a hold of 98 ps
+at SS (-76 ps and 96 ps at FF) for a rising input, both relative to the
+rising edge at the clk_core pin. A driver clocked from the same root
 with the insertion above meets the hold with room to spare.
 
 * clk_div_sync is high for one clk_core cycle, the phase-0 cycle of the chip's
@@ -225,29 +229,31 @@ The table gives the worst slack of each ordered pair of clocks in functional
 mode, with extracted parasitics and 5% OCV. The endpoints are in
 ``reports/timing_func_slow.csv`` and ``reports/timing_func_fast.csv``.
 
-.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-4, written by scripts/timing_pairs.tcl.
+.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-5, written by scripts/timing_pairs.tcl.
 
 ======== ======== ======== ======= ======== =======
 launch   capture  SS setup SS hold FF setup FF hold
 ======== ======== ======== ======= ======== =======
-clk_core clk_core 28.3     18.7    281.0    6.9
-clk_core clk_h    65.9     127.1   363.2    42.7
-clk_core clk_q    69.0     87.3    313.4    38.7
-clk_h    clk_core 32.1     208.2   338.5    96.1
-clk_h    clk_h    336.3    23.0    609.4    0.6
-clk_h    clk_q    699.7    128.5   1218.4   48.0
-clk_q    clk_core 41.3     94.8    337.5    16.7
-clk_q    clk_h    777.8    173.5   1299.4   59.8
-clk_q    clk_q    847.6    9.5     911.1    2.0
+clk_core clk_core 29.6     21.9    305.5    6.9
+clk_core clk_h    16.8     149.1   365.6    50.7
+clk_core clk_q    70.5     141.6   301.0    52.9
+clk_h    clk_core 37.6     167.5   338.7    88.8
+clk_h    clk_h    330.0    28.4    569.7    4.7
+clk_h    clk_q    728.8    133.7   1235.8   52.2
+clk_q    clk_core 1.9      103.5   332.5    19.5
+clk_q    clk_h    697.4    155.9   1268.6   64.3
+clk_q    clk_q    850.9    24.7    913.6    5.4
 ======== ======== ======== ======= ======== =======
 
-All slacks are in ps. The worst setup at SS (28.3 ps) and the worst hold at SS
-and FF (9.5 and 0.6 ps) equal the sign-off figures of the same run.
+All slacks are in ps. The worst setup at SS is 1.9 ps, from clk_q into
+clk_core, and the worst hold at FF is 4.7 ps, inside clk_h.
 
-In shift mode the worst scan_clk hold is 18.9 ps at SS and -5.0 ps at FF, on
-the m_axi_rdata inputs into their skid registers. Sign-off, which picks the
-reference registers at each corner, reads -5.5 ps there. That miss is an open
-item of run full-4.
+In shift mode the worst scan_clk hold in these reports is 28.4 ps at SS and
+4.7 ps at FF. Sign-off reads -9.3 ps at FF on 69 PHY input paths, such as
+phy0_rx_last into channel 0's rx_port_last. It times those registers through
+the cycle generators' clock gates. The flow and these reports do not see the
+miss, which fits OpenSTA passing no clock through a gate whose test enable is
+held. That miss is an open item of run full-5.
 
 Resets
 ------
@@ -327,11 +333,11 @@ share of the drop, and the chip's own drop from the bumps to the feed points
 adds to it, so the chip's share must be budgeted with this level's figures.
 
 ========================= ==============
-item                      run full-4
+item                      run full-5
 ========================= ==============
-power at workload         84.2 mW
-static drop, VDD          1.24%
-static drop, VSS          1.36% (8.6 mV)
+power at workload         86.5 mW
+static drop, VDD          1.24% (7.8 mV)
+static drop, VSS          1.42% (9.0 mV)
 limit of this level       2% (12.6 mV)
 ========================= ==============
 
@@ -346,7 +352,9 @@ ports carry 8.0 GB/s each way, so the block sustains 6.4 GB/s at any queue
 depth. That figure is the block's capacity at the NAND rate. A real PHY also
 spends bus time on command, address and status cycles and on the waits tWB,
 tADL, tWHR and tRR, so the bandwidth seen at the chip is lower. The sustained
-workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-4.
+workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-5,
+and the run in which all four channels start programs in the same cycle
+(+test=lane_rate +then=worst_start) measured 7,891 MB/s.
 
 Test
 ----

@@ -21,6 +21,7 @@ full-3     a93d025 sign-off        +15.1     0          -4.0        0        0  
 full-4     a4d25a2 sign-off        +28.3     0          -5.5        0        0     10,685  full_4.rst
 cts-6      ea8159b global route    +0.3      0          +5.0        0        \-    \-      cts_6.rst (cts-3 to cts-5 too)
 eco-1      3e5bcf0 ECO on full-4   +28.4     0          +2.1        0        0     \-      eco_1.rst (slack and electrical only)
+full-5     6d54426 sign-off        +1.9      0          -9.3        0        0     10,872  full_5.rst (clean clone, make signoff)
 cts-7      f393a4d global route    +2.7      0          met         0        \-    \-      cts_7.rst (on full-5's placement)
 cts-8      3fb15a9 global route    +4.7      0          met         0        \-    \-      cts_7.rst (on full-5's placement)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
