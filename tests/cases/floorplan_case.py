@@ -8,9 +8,9 @@ from openroad import Tech
 
 # A stand-in netlist with the block's macros, a few ports of every group and
 # 16 one-flop chains, floorplanned by the project's own script. Unconnected
-# ICGx8DC cells bring the cell area to the plan's 7,200 um2, so the core comes
-# out at the planned size.
-FILL_CELLS = 10300
+# ICGx8DC cells bring the cell area to about 9,500 um2, the placed design's,
+# which fills the frozen core to the planned 53%.
+FILL_CELLS = 13570
 out_def = Path(sys.argv[1])
 work = out_def.parent
 repository = Path(__file__).resolve().parents[2]
