@@ -290,7 +290,7 @@ puts "cts: $rehung leaves moved off tree buffers across a macro"
 # earliest or latest sink reaches its aim. The buffers stay beside the mux.
 set ::clock_pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::clock_fine_pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-proc pad_root {mux clock statistic target} {
+proc pad_root {mux clock statistic target {short 5}} {
   set index [lsearch -exact {mean earliest latest} $statistic]
   set block [ord::get_db_block]
   set inst [$block findInst u_clock_reset.$mux.u_cell]
@@ -298,7 +298,7 @@ proc pad_root {mux clock statistic target} {
   set count 0
   set step 20
   set mean [lindex [slow_insertion $clock] $index]
-  while {$mean < $target - 5} {
+  while {$mean < $target - $short} {
     if {$count == 12} {
       utl::error FLW 9023 "$clock is still at [format %.0f $mean] ps after 12 pad buffers"
     }
@@ -331,7 +331,27 @@ proc pad_root {mux clock statistic target} {
     }
     set step [expr {$mean - $last}]
   }
-  puts [format "cts: %s padded with %d buffers, %s sink at %.0f ps" $clock $count $statistic $mean]
+  # FINE STEP
+  # The smallest pad, a BUFx2 in SLVT, is about 14 ps. The mux itself moves
+  # in finer steps: from SLVT to LVT about 4 ps and to RVT about 12 ps at SS
+  # (cts-8 tree). It goes to the slowest flavor that stays within 2 ps over
+  # the aim.
+  set flavor SL
+  foreach slower {L R} {
+    if {$mean >= $target - 2} break
+    swap_flavor $inst $slower
+    estimate_parasitics -placement
+    set next [lindex [slow_insertion $clock] $index]
+    if {$next > $target + 2} {
+      swap_flavor $inst $flavor
+      estimate_parasitics -placement
+      break
+    }
+    set flavor $slower
+    set mean $next
+  }
+  puts [format "cts: %s padded with %d buffers, mux in %s, %s sink at %.0f ps" \
+    $clock $count [[$inst getMaster] getName] $statistic $mean]
 }
 
 
@@ -571,11 +591,13 @@ report_insertion "leaves balanced"
 # routed latest clk_core sink came out 24 ps under that estimate, the earliest
 # clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. In run
 # full-5 the latest clk_core sink came out 17 ps under (372 to 355 ps, over
-# the window), so clk_core aims at 361 ps, 344 ps routed. A BUFx4 pad is about
-# 24 ps, so the last 20 ps are made up with a BUFx2. Even in SLVT that adds
-# 14 ps, and in run cts-7 it took the latest sink from 353 to 367 ps, which is
-# 350 ps routed at full-5's offset.
-pad_root u_mux_c clk_core latest 361
+# the window). A BUFx4 pad is about 24 ps, so the last 20 ps are made up with
+# a BUFx2. Even in SLVT that adds 14 ps, and in runs cts-7 and cts-8 it took
+# the latest sink from about 354 to 368 ps, 351 ps routed at full-5's offset,
+# with the earliest sink at 317 ps routed: 38 ps of spread in a 50 ps window.
+# So clk_core aims at 360 ps, about 343 ps routed, pads only while it is more
+# than 10 ps short and takes the rest with the mux's flavor.
+pad_root u_mux_c clk_core latest 360 10
 pad_root u_mux_h clk_h earliest 364
 pad_root u_mux_q clk_q earliest 368
 
