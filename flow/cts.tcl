@@ -29,11 +29,14 @@ proc report_insertion {label} {
 
 report_insertion "tree as built"
 
-# DIVIDED TREE CELLS
+# TREE CELLS IN SLVT
 # The divided trees start about 190 ps late behind the divider and their
 # scan muxes, and their latest sinks must stay within 80 ps of clk_core's
 # crossing registers. Their tree buffers are moved to SLVT, so that the root
-# padding, not the tree, sets where they land.
+# padding, not the tree, sets where they land. clk_core's tree goes to SLVT
+# too: in LVT its latest sink came out at 368 to 372 ps after leaf balancing,
+# before any root pad, in runs cts-8 and full-6 (about 355 ps routed, over the
+# window), and in SLVT it is about 32 ps earlier (cts-8 tree, 257 buffers).
 proc clock_cells {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -52,7 +55,7 @@ proc clock_cells {net} {
 }
 
 set swapped 0
-foreach mux {u_mux_h u_mux_q} {
+foreach mux {u_mux_c u_mux_h u_mux_q} {
   set root_net [[[$block findInst u_clock_reset.$mux.u_cell] findITerm Y] getNet]
   foreach inst [clock_cells $root_net] {
     if {[string match BUF* [[$inst getMaster] getName]]} {
@@ -61,7 +64,7 @@ foreach mux {u_mux_h u_mux_q} {
     }
   }
 }
-puts "cts: $swapped divided tree buffers moved to SLVT"
+puts "cts: $swapped tree buffers moved to SLVT"
 
 # LEAF CLUSTERS
 # The tree builder lets a leaf grow past its cluster diameter and leaves its
