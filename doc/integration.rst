@@ -8,9 +8,13 @@ streams on the east edge. These notes give what the chip must provide around
 it to place and time the block. The ports and registers are specified in the
 Jihlava-NFC interface, and the floorplan and budgets in the Jihlava-NFC plan.
 
-Figures below come from run full-5 (the flow of commit 6d54426), which is not
-yet signed off. Its open items stand in the sign-off pending list. The views
-are rebuilt from whichever run is handed over, and its figures replace these.
+Figures below come from run full-5 (the flow of commit 6d54426, release
+1.0), which is not signed off. The views are rebuilt from whichever run is
+handed over, and its figures replace these. The later run full-6 (commit
+01f286a) closes full-5's shift-mode hold and outline misses and moves the
+clock insertion; its figures are in its run record and are not carried into
+these notes, since no release was cut from it. The sign-off pending list
+holds the open items of the latest run.
 
 Outline and pins
 ----------------

@@ -392,7 +392,24 @@ estimate. At global route (run cts-8) and moved by full-5's median offsets to
 its routed figures, the prediction is clk_core 317 to 355 ps, clk_h 366 to
 404 ps and clk_q 372 to 398 ps, with crossing skews of 53 and 56 ps. The
 latest clk_core sink is still about 5 ps over its window, since the smallest
-root pad (14 ps) overshoots the aim. That tree has not been routed yet.
+root pad (14 ps) overshoots the aim.
+
+Run full-6 built the tree afresh on the frozen core. With clk_core's tree in
+LVT its balanced leaves already ended at 372 ps in the flow's estimate,
+before any root pad, so clk_core's tree buffers now go to SLVT like the
+divided trees' (33 ps earlier on cts-8's tree), and the root takes its last
+few ps from the mux's flavor instead of a 14 ps pad. Routed, clk_core came
+out at 305 to 349 ps and clk_q at 363 to 396 ps, both inside their windows,
+and the clk_q crossing at 66 ps. clk_h ran from 371 to 442 ps, with a
+crossing of 112 ps, because of the leaves in the pocket east of channel 3's
+first page buffer: their tree buffer stands 57 um west, and the straight leg
+between them passes through the 2.16 um gap between the page buffers' tops
+and the descriptor caches' bottoms, which the leaf test counts as clear. The
+pocket and the channel between caches 2 and 3 above it are open only to the
+south, between channel 3's two page buffers. Two trials (run record cts-9)
+closed such gaps to the leaf test and relayed blocked leaves and SRAM taps;
+each moved the late end to another sink, and neither was kept. A buffer of
+the pocket's own, fed from the south, is the next step.
 
 Resets
 ------
@@ -665,6 +682,16 @@ at 100 MHz. Clock gates are coarse (one per channel in the cycle generators,
 one per channel of descriptor logic and one per framer lane), with their test
 enable on scan_en.
 
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+so with scan_en held in shift mode the flow leaves the registers behind the
+gates untimed, while sign-off times them. In run full-5 that hid a hold miss
+of 9.3 ps at FF on 69 PHY inputs into the cycle generators' port registers.
+The ECO stage's shift-mode sessions therefore take the gates' test enables
+off the scan_en net while they read the constraints and repair hold, and
+join them again before the database is written (flow/eco.tcl). On full-5's
+database its report then gave the sign-off figure, -9.3 ps on the same 69
+endpoints.
+
 Verification
 ------------
 
@@ -735,9 +762,9 @@ figure                                        run record
 cells by unit, flop counts, cell area          synth-1
 placed cells, utilization                      place-1, place-2
 hold buffers at the tree and global route     cts-2, full-1
-insertion and skew per clock and at crossings  full-1 to full-4 (routed, SPEF)
-setup and hold slack per pair of clocks        full-1 to full-4 (routed, SPEF)
-port register skew, power, static IR drop      full-1, full-3, full-4 (sign-off)
+insertion and skew per clock and at crossings  full-1 to full-6 (routed, SPEF)
+setup and hold slack per pair of clocks        full-1 to full-6 (routed, SPEF)
+port register skew, power, static IR drop      full-1, full-3 to full-6 (sign-off)
 throughput                                     +test=workload
 ============================================= =================================
 

@@ -24,6 +24,9 @@ eco-1      3e5bcf0 ECO on full-4   +28.4     0          +2.1        0        0  
 full-5     6d54426 sign-off        +1.9      0          -9.3        0        0     10,872  full_5.rst (clean clone, make signoff)
 cts-7      f393a4d global route    +2.7      0          met         0        \-    \-      cts_7.rst (on full-5's placement)
 cts-8      3fb15a9 global route    +4.7      0          met         0        \-    \-      cts_7.rst (on full-5's placement)
+full-6     01f286a sign-off        +16.5     0          +4.4        0        0     10,721  full_6.rst (clean clone, make signoff)
+cts-9a     01f286a global route    +0.4      0          met         0        \-    \-      cts_9.rst (trial script, not kept)
+cts-9b     01f286a global route    +1.4      0          met         0        \-    \-      cts_9.rst (trial script, not kept)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered

@@ -12,7 +12,7 @@ macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final database of run full-5 without its wires:
+The picture shows the final database of run full-6 without its wires:
 standard cells in grey, clock tree cells in green, the clock root (the
 clk_core port buffer, the divider and the clock muxes) in red, the SRAM
 macros in blue and the pins in orange on the die edge. The eight page buffers
@@ -22,79 +22,83 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-The design is not signed off. The reference run is full-5 (runs/full_5.rst):
+The design is not signed off. The reference run is full-6 (runs/full_6.rst):
 `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
-folder, at commit 6d54426. It gives SIGNOFF FAIL: 24 checks pass, and
-slack, clocks and goals fail. The clocks check failed only on a pending row
-that nothing failed under any more, and that row is gone.
+folder, at commit 01f286a. It gives SIGNOFF FAIL: 24 checks pass, and
+slack, clocks and goals fail. Slack and goals failed only on pending rows
+that nothing failed under any more, and those rows are gone; the clocks
+check fails on one clock pin.
 
-Closed in full-5:
+Closed in full-6:
 
-- the rtl check, which matches every register of the RTL in the netlist
-  (57 of its 37,203 compare points rest on random simulation, not proof),
-- data slew (0 pins over 320 ps at SS, 32 in full-4), by the ECO stage,
-- clock-pin slew (27 ps worst at TT against 60 ps, 16 pins over in full-4),
-- hold in functional mode at every corner (+4.7 ps at FF),
-- setup in both modes at every corner (+1.9 ps at SS),
-- clk_q's insertion window and skew (371 to 413 ps, 42 ps),
-- DRC, LVS, routing, static IR drop, power, equivalence, gatesim, crossings,
-  coverage and mutants, and the project's scan shift, four-state, views,
-  Vt share, floorplan and feed point checks.
+- hold in shift mode at FF (+4.4 ps; -9.3 ps in full-5), since the ECO's
+  shift-mode sessions now time the registers behind the clock gates,
+- the frozen outline: die 288.468 x 146.07 um = 42,136.5 um2,
+- clk_core's insertion window (305 to 349 ps) and clk_q's (363 to 396 ps),
+  the skew within each clock (44, 71 and 33 ps) and the clk_q crossing
+  (66 ps),
+- setup in both modes at every corner (+16.5 ps at SS), hold in functional
+  mode at every corner (+5.0 ps at FF), data slew (0 pins over 320 ps),
+- the rtl check, DRC, LVS, routing, static IR drop, power, equivalence,
+  gatesim, crossings, coverage and mutants, and the project's scan shift,
+  four-state, views, Vt share, floorplan and feed point checks.
 
 Open, each in `signoff/pending` with its figure:
 
-- hold in shift mode at FF: -9.3 ps on 69 PHY input paths into the port
-  registers behind the cycle generators' clock gates, which the ECO's
-  shift-mode repair does not see;
-- die area: 42,168 um2 against the frozen 42,136 to 42,137 um2, since the
-  floorplan sized the core afresh from the new synthesis. flow/floorplan.py
-  now sets the frozen core, which has not been routed yet;
-- the clock report: clk_core 323 to 358 ps (window 300 to 350), clk_h 348 to
-  432 ps (window 360 to 420) with 84 ps skew, and crossing skew of 100 ps
-  between clk_core and clk_h and 83 ps between clk_core and clk_q, against
-  80 ps. This is the fourth tree attempt (cts-2 clustering, full-2 to full-4
-  leaf balancing and aims, full-5 bounded leaves and crossing aims). The
-  causes of full-5's misses are found (run record cts-7), and the tree at
-  HEAD removes the late clk_h leaf and cuts both crossing skews to about
-  55 ps at global route, but it still puts the latest clk_core sink about
-  5 ps over its window and has not been routed.
+- clock slew at TT: 74.3 ps against 60 ps on one clock pin,
+  u_axi_master.m_axi_wdata[34];
+- the clock report: clk_h's latest sinks at 442 ps (window 360 to 420) and
+  the crossing skew between clk_core and clk_h, 112 ps against 80 ps.
+
+Both come from the clk_h leaves in the pocket east of channel 3's first page
+buffer. Their tree buffer stands 57 um west, and the straight leg between
+them runs through the 2.16 um gap between the page buffers and the
+descriptor caches, which the tree script counts as clear; the route goes
+round the macros (run record cts-9). This is the fifth tree attempt (cts-2
+clustering, full-2 to full-4 leaf balancing and aims, full-5 bounded leaves
+and crossing aims, full-6 SLVT clk_core tree and fine root step, with the
+cts-9 trials on the pocket). The cts-9 trials closed that gap to the leaf
+test and relayed the blocked leaves: at global route the pocket's flops went
+from 461 to 428 ps and the crossing from 110 to 74 ps, but descriptor cache
+3's pin moved from 417 to 445 ps, and driving that pin from south of the
+page buffers brought it to 413 ps but left another clk_h flop at 447 ps.
+Neither trial was kept, and neither was routed.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
-reasons, listed in that section. Commits after 6d54426 change the floorplan
-(frozen core) and the clock tree script (run cts-8), so `make signoff` at HEAD
-builds a different layout from full-5's, which no run has yet routed.
+reasons, listed in that section. Commits after 01f286a change only documents
+and run records.
 
 ## Targets
 
-Figures are from run full-5 (commit 6d54426) unless the row says otherwise.
+Figures are from run full-6 (commit 01f286a) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +1.9 ps worst over both modes and all corners | full-5 |
-| hold | met at every corner | functional mode met (+4.7 ps at FF); shift mode -9.3 ps at FF on 69 PHY inputs, not met | full-5 |
-| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-5 |
-| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-5 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 323 to 358, clk_h 348 to 432, clk_q 371 to 413 ps (SPEF, SS); clk_core and clk_h not met | full-5 |
-| skew | 80 ps within each clock and at crossings | within: 35, 84, 42 ps; crossings 99.5 ps (clk_h) and 82.9 ps (clk_q); not met | full-5 |
-| clock slew | 60 ps at TT on clock pins | 27 ps worst | full-5 |
-| data slew | 320 ps at SS | 0 pins over | full-5 |
-| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.0% final | full-5 |
-| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.684 x 146.07 um (42,168 um2), 0.216 um over the frozen width, not met; 53.0% start, 56.3% final | full-5 |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-5 |
-| static IR drop | within 2% per rail | 1.24% VDD, 1.42% VSS at 86.5 mW, fed at the bumps | full-5 |
-| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-5 (bench) |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps worst over both modes and all corners | full-6 |
+| hold | met at every corner | +5.0 ps at FF in functional mode, +4.4 ps at FF in shift mode | full-6 |
+| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-6 |
+| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-6 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 305 to 349, clk_h 371 to 442, clk_q 363 to 396 ps (SPEF, SS); clk_h not met | full-6 |
+| skew | 80 ps within each clock and at crossings | within: 44, 71, 33 ps; crossings 112.3 ps (clk_h, not met) and 66.1 ps (clk_q) | full-6 |
+| clock slew | 60 ps at TT on clock pins | 74.3 ps on one pin, not met; every other pin within | full-6 |
+| data slew | 320 ps at SS | 0 pins over | full-6 |
+| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-6 |
+| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-6 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-6 |
+| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-6 |
+| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-6 (bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
-| size | about 50,000 placed cells (estimate), 12 macros | 68,453 synthesized, 67,622 placed, 83,644 final (13,948 of them hold buffers), 12 macros | full-5 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-5 |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-5 |
-| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL, the misses listed above | full-5 |
+| size | about 50,000 placed cells (estimate), 12 macros | 68,441 synthesized (sign-off's count), 81,732 final (11,795 of them hold buffers), 12 macros | full-6 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-6 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-6 |
+| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL, the misses listed above | full-6 |
 
 Figures of all runs are in runs/table.rst. The cell count is over the
 requirements' estimate because an ASAP7 flop has no enable, so every stored
 bit of the queues and crossing FIFOs costs a flop and a hold multiplexer, and
-the tree and hold repair add about 16,000 cells. The Jihlava-NFC plan
+the tree and hold repair add about 13,000 cells (run full-6). The Jihlava-NFC plan
 (section Measured size) gives the cells by unit and by flow step, and lists
 the three surviving mutants (section Verification).
 
@@ -103,10 +107,12 @@ the three surviving mutants (section Verification).
 Release 1.0 is commit 6d54426 as built and judged by run full-5, and the
 views that its `make views` wrote (runs/release_1_0.rst lists them with
 their checksums). It is not signed off: `make signoff` gave SIGNOFF FAIL and
-`signoff run --release` gave SIGNOFF FAIL on the same three checks. The open items above are part
-of the release and stand in `signoff/pending`. The Jihlava-NFC integration
-notes give the release's pin table, insertion, timing by clock pair, supply
-figures and views.
+`signoff run --release` gave SIGNOFF FAIL on the same three checks, and its
+open items (full-5's) are listed in runs/release_1_0.rst. The Jihlava-NFC
+integration notes give the release's pin table, insertion, timing by clock
+pair, supply figures and views. Run full-6 came after release 1.0 and
+closes its shift-mode hold and outline misses; no new release was cut from
+it.
 
 ## Tools
 
