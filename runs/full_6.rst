@@ -169,9 +169,14 @@ Run beside the sign-off by ``make signoff``:
 * floorplan check on the final database: pass,
 * feed points against the routed grid: pass.
 
-A second ``signoff run --only lock,clocks,slack,goals`` in the working
-checkout on this run's databases (``-D work=``) judged the new pending file;
-its verdict is in the README.
+A second ``signoff run signoff/jihlava_nfc.toml --only
+lock,clocks,slack,goals -D work=FOLDER`` in the working checkout, on this
+run's databases, judged the new pending file: lock passed (2 of 2), slack
+passed (42 of 42), and clocks was OPEN on its pending row (14 of 16 items
+passed, the two slew items open). Goals could not be judged in that run,
+since its figures come from the bench and size checks that ``--only`` left
+out (an error, not a pass); in the full run its only failing item was the
+pending row that is now removed.
 
 Layout
 ------

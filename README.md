@@ -27,7 +27,10 @@ The design is not signed off. The reference run is full-6 (runs/full_6.rst):
 folder, at commit 01f286a. It gives SIGNOFF FAIL: 24 checks pass, and
 slack, clocks and goals fail. Slack and goals failed only on pending rows
 that nothing failed under any more, and those rows are gone; the clocks
-check fails on one clock pin.
+check fails on one clock pin. Judged again on full-6's databases with the
+new pending list (`signoff run --only lock,clocks,slack,goals`), lock and
+slack pass and clocks is open on its pending row; goals cannot be judged
+alone there, since it needs the bench and size figures.
 
 Closed in full-6:
 
