@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/c
 PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
 CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/eco.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
 .PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
@@ -87,7 +87,8 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	$(ORFS) do-route $(POST_TREE_SETTINGS)
 	touch $@
 
-# The ECO repairs the routed database on its extracted wires: slew,
+# The ECO repairs the routed database on its extracted wires: first the clock
+# leaves (flow/eco_clock.tcl), routed and extracted again, then slew,
 # capacitance and hold in functional mode, then hold in shift mode, each step
 # in a session of its own. The route stays as 5_3_fillcell.odb, and the
 # repaired database replaces 5_route.odb, which the final stage reads.
@@ -112,14 +113,18 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_before ECO_STEP=extract ECO_INPUT=5_3_fillcell.odb \
 	  ECO_SPEF=5_3_fillcell.spef
 	$(call eco_figures,before,5_3_fillcell.odb,5_3_fillcell.spef)
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_INPUT=5_3_fillcell.odb \
-	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_func.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STEP=clock ECO_MODE=func CORNERS=slow \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_clock ECO_STEP=extract ECO_INPUT=5_4_eco_clock.odb \
+	  ECO_SPEF=5_4_eco_clock.spef
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_INPUT=5_4_eco_clock.odb \
+	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco_func.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift CORNERS=fast ECO_INPUT=5_4_eco_func.odb \
-	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco.odb
+	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_STEP=extract ECO_INPUT=5_4_eco.odb \
 	  ECO_SPEF=5_4_eco.spef
 	$(call eco_figures,after,5_4_eco.odb,5_4_eco.spef)
-	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
+	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
 	  > $(ECO_REPORTS)/5_4_eco.rpt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

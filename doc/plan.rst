@@ -408,8 +408,31 @@ and the descriptor caches' bottoms, which the leaf test counts as clear. The
 pocket and the channel between caches 2 and 3 above it are open only to the
 south, between channel 3's two page buffers. Two trials (run record cts-9)
 closed such gaps to the leaf test and relayed blocked leaves and SRAM taps;
-each moved the late end to another sink, and neither was kept. A buffer of
-the pocket's own, fed from the south, is the next step.
+each moved the late end to another sink, and neither was kept.
+
+The router's detours are known only once the design is routed, so the ECO
+stage now judges the leaves on the extracted wires before its repair, in a
+step of its own at SS (flow/eco_clock.tcl):
+
+* a leaf whose latest sink comes within 3 ps of its window's end, or that
+  ends a crossing skewed by more than 77 ps, loses buffers from its own
+  delay chain until it lies 10 ps inside, as long as its earliest sink stays
+  10 ps inside the window;
+* where a divided leaf has no such buffer left, the clk_core leaf at the
+  other end of the crossing is made later, by its buffer's flavor (LVT or
+  RVT for SLVT, measured in the session) or a BUFx2 ahead of it, as long as
+  it stays 3 ps inside clk_core's window;
+* a register clock pin whose edge is slower than 55 ps at SS gets a BUFx12
+  of its own beside it, driven from its leaf.
+
+The changed nets are routed again and extracted before the repair steps.
+clk_core's crossing registers are meant to sit at the late end of its
+window, so no clk_core leaf is made earlier. On full-6's routed database the
+step took one delay buffer from each of nine clk_h leaves (seven of them
+round channel 3's first page buffer at 436 to 442 ps, 39 to 47 ps each), set
+five clk_core leaves of u_host_fifo_to_host's storage to LVT or RVT (8 to
+11 ps), against four clk_h leaves east of channel 3's page buffers that hang
+on a repair buffer of the tree net, and gave m_axi_wdata[34] its own buffer.
 
 Resets
 ------

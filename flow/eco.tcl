@@ -122,6 +122,10 @@ if {$step eq "func"} {
   repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 }
 
+if {$step eq "clock"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # The registers behind the clock gates are timed here (see CLOCK GATES IN
 # SHIFT MODE), and the hold margin covers the detailed route of the whole
 # design below.
@@ -137,7 +141,11 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {$step eq "clock" && $name in $::eco_clock_swapped} {
+    # A flavor of the same cell has the same layout, so its wires stay.
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -177,6 +185,14 @@ if {$step eq "shift"} {
   }
 }
 
+# The clock step also routes again the nets that its removed delay buffers
+# and new clock buffers joined.
+if {$step eq "clock"} {
+  foreach net $::eco_clock_nets {
+    dict set nets [$net getName] $net
+  }
+}
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -192,8 +208,9 @@ if {$step eq "func"} {
 }
 
 # On run full-4, with only the changed nets unrouted, this took 27 minutes and
-# 32 GB at 8 threads.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# 32 GB at 8 threads. The clock step routes its few nets this way; the shift
+# step routes every net again.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 9010 "the ECO left unrouted nets"
 }

@@ -1,0 +1,363 @@
+# CLOCK LEAVES ON THE ROUTED WIRES
+# Sourced by flow/eco.tcl in its clock step: one session at SS in functional
+# mode, on the routed database and its extracted wires, ahead of the repair.
+#
+# The tree script balances the leaves on the placement estimate, which draws
+# each wire straight. In run full-6 the router took two clk_h wires round
+# channel 2's and channel 3's page buffers:
+# - the wire from clkbuf_5_16_0_clk_h_regs to the delay chain of
+#   clkbuf_leaf_split_108 went down past the page buffers' south ends and up
+#   again, so 23 sinks (u_axi_master.m_axi_wdata, w_skid_data and channel 3's
+#   operation queue) came out at 432 to 442 ps, over clk_h's window of 360 to
+#   420 ps, and set the crossing skew of 112 ps;
+# - the leaf wire of clkbuf_leaf_split_125 reached m_axi_wdata[34], in the
+#   5.4 um pocket between the two page buffers, from the south after 110 um,
+#   and its clock pin had a 74.3 ps edge at TT (sign-off's clocks check;
+#   the limit is 60 ps) and 77 ps here at SS.
+# Here each leaf is judged on the routed wires:
+# - a leaf whose latest sink is later than its clock's window less a margin,
+#   or that ends a crossing skewed by more than the limit less a margin,
+#   loses buffers from its own delay chain, as long as its earliest sink
+#   stays inside the window;
+# - where that is not enough for a crossing, the clk_core leaf at the other
+#   end gets a delay buffer, as long as it stays inside its window;
+# - a register clock pin whose edge is slower than the slew bound gets a
+#   BUFx12 of its own beside it, driven from its leaf.
+# The changed nets are routed again in this step, and the repair steps read
+# the wires extracted from its database.
+
+# Insertion windows at SS in ps, from the plan's clock tree section (the same
+# as scripts/clock_report.py).
+set windows {clk_core {300 350} clk_h {360 420} clk_q {360 420}}
+# A leaf is trimmed once its latest sink comes within 3 ps of its window's
+# end: on full-6 the figures of this session equalled the routed clock
+# report's within 1 ps. It then aims 10 ps inside, since removing a chain
+# buffer changes the route of the net above it. clk_core's crossing registers
+# are meant to sit at the late end of its window (the plan's clock tree
+# section), so nothing short of the trigger moves.
+set trigger_ps 3
+set margin_ps 10
+# The clocks check allows 60 ps at TT. On full-6 the slow pin read 74.3 ps at
+# TT and 77.0 ps here at SS, and the next one 32 ps at SS.
+set slew_bound_ps 55
+
+set block [ord::get_db_block]
+set ::eco_clock_nets {}
+
+proc pin_arrival {inst pin_name} {
+  set pin [get_pins "[$inst getName]/$pin_name"]
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  set worst ""
+  dict for {clock corners} $times {
+    dict for {corner seconds} $corners {
+      if {$worst eq "" || $seconds > $worst} { set worst $seconds }
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 9021 "no clock arrival at [$inst getName]/$pin_name"
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# The delay buffers between a leaf and its tree buffer that drive nothing else,
+# nearest the leaf first
+proc own_chain {leaf} {
+  set chain {}
+  set inst $leaf
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set up [$driver getInst]
+    if {![string match clkleaf_* [$up getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    lappend chain $up
+    set inst $up
+  }
+  return $chain
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lappend ::eco_clock_nets $input
+}
+
+# Sinks by leaf, register clock pins only (the SRAM pins have their own taps)
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set leaves {}
+dict for {clock pins} $latencies {
+  if {![dict exists $windows $clock]} continue
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]
+    if {[string match u_clock_reset.u_divider.* $name]} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set seconds [lindex [dict values $corners] 0]
+    dict lappend leaves [$driver getName] [list $iterm [expr {$seconds * 1e12}] $clock $pin]
+  }
+}
+
+# CROSSINGS
+# The crossing skew between clk_core and a divided clock, the divided
+# register's insertion less the clk_core register's at SS, may be 80 ps at
+# most (the specification's clock targets). After the late leaves of full-6
+# were trimmed, the worst pair was a clk_h register of u_host_fifo_to_host at
+# 414 ps, inside its window, against a clk_core register at 326 ps: 87 ps. A
+# leaf is trimmed, too, where one of its sinks ends a crossing pair skewed by
+# more than the limit less the trigger, until the pair is the margin inside.
+# The pairs are the timed paths between the clocks, in both directions and
+# for setup and hold, one path to each endpoint, as the clock report finds
+# them.
+set crossing_limit_ps 80
+set sink_of {}
+dict for {leaf_name sinks} $leaves {
+  foreach sink $sinks {
+    lassign $sink iterm latency clock pin
+    dict set sink_of [[$iterm getInst] getName] [list $leaf_name $latency $clock]
+  }
+}
+set crossing_need {}
+set crossing_pairs {}
+set pairs 0
+foreach divided {clk_h clk_q} {
+  foreach {from to} [list clk_core $divided $divided clk_core] {
+    foreach delay {max min} {
+      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        set registers {}
+        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+          set iterm [sta::sta_to_db_pin $pin]
+          lappend registers [expr {$iterm in {"" NULL} ? "" : [[$iterm getInst] getName]}]
+        }
+        if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
+        incr pairs
+        lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
+        lassign [dict get $sink_of $core_register] core_leaf core_latency
+        lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
+        set skew [expr {$divided_latency - $core_latency}]
+        if {$skew <= $crossing_limit_ps - $trigger_ps} continue
+        lappend crossing_pairs [list $core_leaf $divided_leaf $skew]
+        set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
+        if {![dict exists $crossing_need $divided_leaf] || $need > [dict get $crossing_need $divided_leaf]} {
+          dict set crossing_need $divided_leaf $need
+        }
+      }
+    }
+  }
+}
+puts "ECO clock: $pairs register pairs between clk_core and the divided clocks,\
+  [dict size $crossing_need] divided leaves on pairs over [expr {$crossing_limit_ps - $trigger_ps}] ps"
+
+# Every figure is taken before the first edit: once a net changes, its
+# extracted wires no longer match it.
+set plans {}
+set slow_pins {}
+dict for {leaf_name sinks} $leaves {
+  set clock [lindex $sinks 0 2]
+  lassign [dict get $windows $clock] low high
+  set times [lmap sink $sinks {lindex $sink 1}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set earliest [tcl::mathfunc::min {*}$times]
+  foreach sink $sinks {
+    lassign $sink iterm latency clock pin
+    set slew [expr {[get_property $pin slew_max] * [sta::unit_scale time] * 1e12}]
+    if {$slew > $slew_bound_ps} {
+      lappend slow_pins [list $leaf_name $iterm $pin $clock $slew]
+    }
+  }
+  set need [expr {$latest - ($high - $margin_ps)}]
+  if {$latest <= $high - $trigger_ps} {
+    set need 0
+  }
+  if {[dict exists $crossing_need $leaf_name]} {
+    set need [expr {max($need, [dict get $crossing_need $leaf_name])}]
+  }
+  if {$need <= 0} continue
+  set delays {}
+  if {[string match clkbuf_leaf_* $leaf_name]} {
+    foreach inst [own_chain [$block findInst $leaf_name]] {
+      lappend delays [list $inst [expr {[pin_arrival $inst Y] - [pin_arrival $inst A]}]]
+    }
+  }
+  dict set plans $leaf_name [list $clock [llength $sinks] $earliest $latest $need $delays]
+}
+
+# LATE LEAVES
+set trimmed_by {}
+set trimmed 0
+set removed 0
+set late_left {}
+dict for {leaf_name plan} $plans {
+  lassign $plan clock count earliest latest need delays
+  lassign [dict get $windows $clock] low high
+  set room [expr {$earliest - ($low + $margin_ps)}]
+  # The smallest buffer that covers what is left, else the largest that fits
+  set taken 0.0
+  set names {}
+  while {$need > 0 && [llength $delays]} {
+    set fits [lsort -real -index 1 [lmap entry $delays {
+      if {[lindex $entry 1] <= $room} { set entry } else continue
+    }]]
+    if {![llength $fits]} break
+    set choice [lindex $fits end]
+    foreach entry $fits {
+      if {[lindex $entry 1] >= $need} { set choice $entry; break }
+    }
+    lassign $choice inst delay
+    lappend names [$inst getName]
+    set delays [lsearch -all -inline -not -index 0 $delays $inst]
+    remove_buffer $inst
+    incr removed
+    set need [expr {$need - $delay}]
+    set room [expr {$room - $delay}]
+    set taken [expr {$taken + $delay}]
+  }
+  dict set trimmed_by $leaf_name $taken
+  if {$taken > 0} {
+    incr trimmed
+    puts [format "ECO clock: %s (%s, %d sinks, %.1f to %.1f ps) loses %s, about %.1f ps" \
+      $leaf_name $clock $count $earliest $latest [join $names ", "] $taken]
+  }
+  if {$need > 0} {
+    lappend late_left [format "%s (%s, latest %.1f ps, %.1f ps short of the aim, %d delay buffers of its own left)" \
+      $leaf_name $clock $latest $need [llength $delays]]
+  }
+}
+puts "ECO clock: $trimmed leaves trimmed, $removed delay buffers removed"
+foreach entry $late_left {
+  puts "ECO clock: late leaf left: $entry"
+}
+
+# EARLY CLK_CORE CROSSING LEAVES
+# Where a divided leaf has no delay buffer of its own left to take, its pair
+# is closed from the other end: the clk_core leaf is made later, as long as
+# its latest sink stays the trigger inside clk_core's window. In full-6, four
+# clk_h leaves east of channel 3's page buffers hang straight on a repair
+# buffer of the tree net (wire11803) and reached 404 to 414 ps, while the
+# clk_core leaves of u_host_fifo_to_host's storage beside them stood at 327 to
+# 334 ps, 8 to 13 ps early for the aim. The steps are the leaf buffer in LVT
+# or RVT in place of SLVT, measured here (the layout of the flavors is the
+# same, so the wires stay), or a BUFx2 ahead of the leaf, at its delay at a
+# clk_core leaf input in the tree script's last pass on full-6. The smallest
+# step that covers the need is taken, else the largest that fits.
+set core_need {}
+foreach pair $crossing_pairs {
+  lassign $pair core_leaf divided_leaf skew
+  set taken [expr {[dict exists $trimmed_by $divided_leaf] ? [dict get $trimmed_by $divided_leaf] : 0}]
+  set need [expr {$skew - $taken - ($crossing_limit_ps - $margin_ps)}]
+  if {$need <= 0} continue
+  if {![dict exists $core_need $core_leaf] || $need > [dict get $core_need $core_leaf]} {
+    dict set core_need $core_leaf $need
+  }
+}
+
+proc swap_flavor {inst flavor} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor" name
+  set target [[ord::get_db] findMaster $name]
+  if {$target eq "NULL"} {
+    utl::error FLW 9022 "no master $name for [$inst getName]"
+  }
+  $inst swapMaster $target
+}
+
+set padded 0
+set ::eco_clock_swapped {}
+lassign [dict get $windows clk_core] low high
+dict for {leaf_name need} $core_need {
+  set times [lmap sink [dict get $leaves $leaf_name] {lindex $sink 1}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set room [expr {$high - $trigger_ps - $latest}]
+  if {![string match clkbuf_leaf_* $leaf_name]} {
+    puts [format "ECO clock: crossing left: %s (latest %.1f ps) is %.1f ps early and no leaf buffer" \
+      $leaf_name $latest $need]
+    continue
+  }
+  set leaf [$block findInst $leaf_name]
+  # The timer brings its arrivals up to date before each reading.
+  set options {}
+  sta::worst_slack_cmd max
+  set before [pin_arrival $leaf Y]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$leaf getMaster] getName] -> flavor
+  foreach other {L R} {
+    if {$other eq $flavor} continue
+    swap_flavor $leaf $other
+    sta::worst_slack_cmd max
+    lappend options [list flavor $other [expr {[pin_arrival $leaf Y] - $before}]]
+    swap_flavor $leaf $flavor
+  }
+  lappend options {pad BUFx2_ASAP7_75t_SL 16.8} {pad BUFx2_ASAP7_75t_L 28.6}
+  set choice ""
+  foreach option [lsort -real -index 2 $options] {
+    if {[lindex $option 2] > $room} continue
+    if {$choice eq "" || [lindex $choice 2] < $need} {
+      set choice $option
+    }
+  }
+  if {$choice eq ""} {
+    puts [format "ECO clock: crossing left: clk_core leaf %s (latest %.1f ps) is %.1f ps early, %.1f ps of room" \
+      $leaf_name $latest $need $room]
+    continue
+  }
+  lassign $choice kind cell delay
+  if {$kind eq "flavor"} {
+    swap_flavor $leaf $cell
+    lappend ::eco_clock_swapped $leaf_name
+  } else {
+    set name "clkleaf_eco_[incr padded]_clk_core"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set input [$leaf findITerm A]
+    set leaf_net [$input getNet]
+    [$buffer findITerm A] connect $leaf_net
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_clock_nets $leaf_net
+    set cell "$cell ahead of it"
+  }
+  puts [format "ECO clock: clk_core leaf %s (latest %.1f ps, %.1f ps early on a crossing, %.1f ps of room) takes %s %s, about %.1f ps" \
+    $leaf_name $latest $need $room $kind $cell $delay]
+}
+puts "ECO clock: [llength $::eco_clock_swapped] clk_core leaves changed flavor, $padded padded, for crossings"
+
+# SLOW CLOCK EDGES
+set cloned 0
+foreach entry $slow_pins {
+  lassign $entry leaf_name iterm pin clock slew
+  set leaf [$block findInst $leaf_name]
+  set name "clkbuf_leaf_eco_[incr cloned]_$clock"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set leaf_net [$iterm getNet]
+  [$buffer findITerm A] connect $leaf_net
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  set box [[$iterm getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_clock_nets $leaf_net
+  puts [format "ECO clock: %s (%s, %.1f ps edge at SS) gets %s" [get_full_name $pin] $clock $slew $name]
+}
+puts "ECO clock: $cloned clock pins given a buffer of their own"
