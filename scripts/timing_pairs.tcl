@@ -2,6 +2,29 @@
 foreach library $::env(LIB_FILES) { read_liberty $library }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
+
+# CLOCK GATES IN SHIFT MODE
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# and the shift-mode SDC holds scan_en, so the registers behind the cycle
+# generators' clock gates would go untimed here. Sign-off times them (in run
+# full-6 this report read 6.0 ps of hold at FF in shift mode against
+# sign-off's 4.4 ps). In a shift-mode session each gate's test enable leaves
+# its net, so the clock passes the gate as it does at sign-off; the database
+# is not written.
+if {$::env(MODE) eq "shift"} {
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      [$inst findITerm SE] disconnect
+      incr freed
+    }
+  }
+  if {!$freed} {
+    puts "ERROR: no clock gate found to time in shift mode"
+    exit 1
+  }
+  puts "$freed clock gate test enables left free"
+}
 read_sdc $::env(SDC_FILE)
 
 # WORST PATH OF EACH CLOCK PAIR
