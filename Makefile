@@ -23,9 +23,10 @@ PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tc
 CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
+SKEW_INPUTS := flow/skew.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
-.PHONY: all synth floorplan place cts route final layout-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
+.PHONY: all synth floorplan place cts route eco skew final layout-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
 all: final
 
 # A stage runs again only when the hash of its inputs changes. The hash file is
@@ -41,6 +42,7 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
+INPUTS_skew = $(SKEW_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 
 # STAGES
@@ -129,8 +131,27 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
+# Clock skew by flavor (flow/skew.tcl): clock buffers swap flavors where a
+# leaf still ends late or on a crossing over its aim, each swap measured at
+# SS, then kept only where no mode at either corner loses setup or hold
+# slack under its floor. Flavors share their layout, so no wire changes.
+SKEW := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skew.tcl $(POST_TREE_SETTINGS)
+
+skew: $(STAMPS)/skew.done
+$(STAMPS)/skew.done: $(STAMPS)/eco.done $(STAMPS)/skew.inputs
+	rm -f $@ $(ECO_LOGS)/5_5_skew_*.log
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_plan SKEW_STEP=plan SKEW_MODE=func CORNERS=slow
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_func_slow SKEW_STEP=check SKEW_MODE=func CORNERS=slow
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_shift_slow SKEW_STEP=check SKEW_MODE=shift CORNERS=slow
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_shift_fast SKEW_STEP=check SKEW_MODE=shift CORNERS=fast
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_write SKEW_STEP=write SKEW_MODE=func CORNERS=fast
+	cd $(ECO_LOGS) && grep -h '^SKEW' 5_5_skew_plan.log 5_5_skew_func_slow.log 5_5_skew_shift_slow.log \
+	  5_5_skew_shift_fast.log 5_5_skew_write.log > $(ECO_REPORTS)/5_5_skew.rpt
+	cp $(RESULTS)/5_5_skew.odb $(RESULTS)/5_route.odb
+	touch $@
+
 final: $(STAMPS)/final.done
-$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.inputs
+$(STAMPS)/final.done: $(STAMPS)/skew.done $(STAMPS)/final.inputs
 	rm -f $@
 	$(ORFS) do-final $(POST_TREE_SETTINGS)
 	$(ORFS) do-gds

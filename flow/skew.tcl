@@ -1,0 +1,336 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] hooks checks.tcl]
+
+# CLOCK SKEW BY FLAVOR ON THE REPAIRED DATABASE
+# The ECO's clock step judges the leaves on the routed wires and trims them,
+# but the nets that it routes again, and the ECO's last route of the whole
+# design, move other leaves by up to 10 ps (run full-7: after the clock step,
+# u_axi_master.m_axi_wdata[51], a clk_h register whose leaf was not touched,
+# went from 405 to 414 ps, and its crossing from u_host_fifo_to_host's
+# storage reached 83 ps against 80). This stage closes what is left without
+# routing: it only swaps clock buffers between flavors (SLVT, LVT, RVT),
+# whose layouts are the same, so every wire stays and the extracted wires of
+# the ECO still hold.
+#
+# Each step (SKEW_STEP) is a session of its own with one corner and mode:
+# - plan, at SS in functional mode: a clk_h or clk_q leaf whose latest sink
+#   comes within 3 ps of its window's end, or that ends a crossing skewed by
+#   more than 77 ps, takes SLVT on the delay buffers of its own chain and on
+#   itself, as far as needed and as long as its earliest sink stays 10 ps
+#   inside the window; where that is not enough for a crossing, the clk_core
+#   leaf at the other end takes LVT or RVT, as long as its latest sink stays
+#   3 ps inside clk_core's window. Each gain is measured in the session.
+# - check, once in each mode at each corner: the swaps are applied one by
+#   one, and a swap that takes the worst setup or hold slack under its floor
+#   (the worst slack before the swaps, or 5 ps of setup and 4 ps of hold,
+#   whichever is lower) is dropped. The last check writes the database. A
+#   swap dropped in a later session stays applied in the earlier sessions'
+#   checks of the swaps after it; on full-6's database none was dropped.
+set step $::env(SKEW_STEP)
+set mode $::env(SKEW_MODE)
+set plan_file $::env(RESULTS_DIR)/5_5_skew_plan.txt
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+# The clock gates are timed in shift mode as sign-off times them (see CLOCK
+# GATES IN SHIFT MODE in flow/eco.tcl); the database keeps its connections.
+set freed {}
+if {$mode eq "shift"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm SE]
+      lappend freed [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  if {![llength $freed]} {
+    utl::error FLW 9030 "no clock gate found to time in shift mode"
+  }
+}
+set ::clock_tree_built 1
+set ::env(SCAN_ENABLE_FREE) 0
+read_sdc_checked [file join [file dirname $::env(FUNC_SDC_FILE)] jihlava_nfc_$mode.sdc]
+
+set block [ord::get_db_block]
+
+proc swap_flavor {inst flavor} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor" name
+  set target [[ord::get_db] findMaster $name]
+  if {$target eq "NULL"} {
+    utl::error FLW 9031 "no master $name for [$inst getName]"
+  }
+  $inst swapMaster $target
+}
+
+proc flavor_of {inst} {
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavor]} {
+    utl::error FLW 9032 "no flavor in [[$inst getMaster] getName]"
+  }
+  return $flavor
+}
+
+# Slow-corner arrival in ps at a pin of a clock buffer, with the timer
+# brought up to date first
+proc pin_arrival {inst pin_name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[$inst getName]/$pin_name"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set worst ""
+  dict for {clock corners} $times {
+    dict for {corner seconds} $corners {
+      if {$worst eq "" || $seconds > $worst} { set worst $seconds }
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 9033 "no clock arrival at [$inst getName]/$pin_name"
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# The delay buffers between a leaf and its tree buffer that drive nothing else
+proc own_chain {leaf} {
+  set chain {}
+  set inst $leaf
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set up [$driver getInst]
+    if {![string match clkleaf_* [$up getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    lappend chain $up
+    set inst $up
+  }
+  return $chain
+}
+
+if {$step eq "plan"} {
+  # The same windows, trigger and margin as the ECO's clock step
+  set windows {clk_core {300 350} clk_h {360 420} clk_q {360 420}}
+  set trigger_ps 3
+  set margin_ps 10
+  set crossing_limit_ps 80
+
+  set leaves {}
+  set leaf_clock {}
+  set sink_of {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {![dict exists $windows $clock]} continue
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set name [[$iterm getInst] getName]
+      if {[string match u_clock_reset.u_divider.* $name]} continue
+      set leaf_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set latency [expr {[lindex [dict values $corners] 0] * 1e12}]
+      dict lappend leaves $leaf_name $latency
+      dict set leaf_clock $leaf_name $clock
+      dict set sink_of $name [list $leaf_name $latency]
+    }
+  }
+
+  # Divided leaves late against their window
+  set need_of {}
+  dict for {leaf_name times} $leaves {
+    set clock [dict get $leaf_clock $leaf_name]
+    if {$clock eq "clk_core"} continue
+    lassign [dict get $windows $clock] low high
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest > $high - $trigger_ps} {
+      dict set need_of $leaf_name [expr {$latest - ($high - $margin_ps)}]
+    }
+  }
+
+  # Crossing pairs over the trigger, found as the clock report finds them
+  set pairs {}
+  set count 0
+  foreach divided {clk_h clk_q} {
+    foreach {from to} [list clk_core $divided $divided clk_core] {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count 1] {
+          set registers {}
+          foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend registers [expr {$iterm in {"" NULL} ? "" : [[$iterm getInst] getName]}]
+          }
+          if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
+          incr count
+          lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
+          lassign [dict get $sink_of $core_register] core_leaf core_latency
+          lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
+          set skew [expr {$divided_latency - $core_latency}]
+          if {$skew <= $crossing_limit_ps - $trigger_ps} continue
+          lappend pairs [list $core_leaf $divided_leaf $skew]
+          set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
+          if {![dict exists $need_of $divided_leaf] || $need > [dict get $need_of $divided_leaf]} {
+            dict set need_of $divided_leaf $need
+          }
+        }
+      }
+    }
+  }
+  puts "SKEW plan: $count register pairs between clk_core and the divided clocks, [llength $pairs] over\
+    [expr {$crossing_limit_ps - $trigger_ps}] ps, [dict size $need_of] divided leaves to hurry"
+
+  # Divided leaves: SLVT on their own chain and on themselves, largest gain
+  # first, each gain measured
+  set plan {}
+  set gained {}
+  dict for {leaf_name need} $need_of {
+    set clock [dict get $leaf_clock $leaf_name]
+    lassign [dict get $windows $clock] low high
+    set times [dict get $leaves $leaf_name]
+    set room [expr {[tcl::mathfunc::min {*}$times] - ($low + $margin_ps)}]
+    set leaf [$block findInst $leaf_name]
+    if {$leaf eq "NULL" || ![string match clkbuf_leaf_* $leaf_name]} {
+      puts [format "SKEW plan: %s (%s) is %.1f ps late and no leaf buffer" $leaf_name $clock $need]
+      continue
+    }
+    set before [pin_arrival $leaf Y]
+    set options {}
+    foreach inst [concat [list $leaf] [own_chain $leaf]] {
+      set flavor [flavor_of $inst]
+      if {$flavor eq "SL"} continue
+      swap_flavor $inst SL
+      lappend options [list $inst [expr {$before - [pin_arrival $leaf Y]}]]
+      swap_flavor $inst $flavor
+    }
+    set taken 0.0
+    set names {}
+    foreach option [lsort -real -decreasing -index 1 $options] {
+      lassign $option inst gain
+      if {$taken >= $need} break
+      if {$gain <= 0 || $taken + $gain > $room} continue
+      swap_flavor $inst SL
+      lappend plan [list [$inst getName] SL]
+      lappend names [$inst getName]
+      set taken [expr {$taken + $gain}]
+    }
+    dict set gained $leaf_name $taken
+    puts [format "SKEW plan: %s (%s) %.1f ps late, %.1f ps of room: SLVT on %s, about %.1f ps" \
+      $leaf_name $clock $need $room [expr {[llength $names] ? [join $names ", "] : "nothing"}] $taken]
+  }
+
+  # clk_core leaves at the other end of pairs still over the aim
+  set core_need {}
+  foreach pair $pairs {
+    lassign $pair core_leaf divided_leaf skew
+    set taken [expr {[dict exists $gained $divided_leaf] ? [dict get $gained $divided_leaf] : 0}]
+    set need [expr {$skew - $taken - ($crossing_limit_ps - $margin_ps)}]
+    if {$need <= 0} continue
+    if {![dict exists $core_need $core_leaf] || $need > [dict get $core_need $core_leaf]} {
+      dict set core_need $core_leaf $need
+    }
+  }
+  lassign [dict get $windows clk_core] low high
+  dict for {leaf_name need} $core_need {
+    set leaf [$block findInst $leaf_name]
+    set room [expr {$high - $trigger_ps - [tcl::mathfunc::max {*}[dict get $leaves $leaf_name]]}]
+    if {$leaf eq "NULL" || ![string match clkbuf_leaf_* $leaf_name]} {
+      puts [format "SKEW plan: clk_core %s is %.1f ps early and no leaf buffer" $leaf_name $need]
+      continue
+    }
+    set flavor [flavor_of $leaf]
+    set before [pin_arrival $leaf Y]
+    set choice ""
+    foreach other {L R} {
+      if {$other eq $flavor} continue
+      swap_flavor $leaf $other
+      set delay [expr {[pin_arrival $leaf Y] - $before}]
+      swap_flavor $leaf $flavor
+      if {$delay <= 0 || $delay > $room} continue
+      if {$choice eq "" || ([lindex $choice 1] < $need && $delay > [lindex $choice 1]) ||
+          ($delay >= $need && $delay < [lindex $choice 1])} {
+        set choice [list $other $delay]
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "SKEW plan: clk_core %s is %.1f ps early, %.1f ps of room, no flavor fits" $leaf_name $need $room]
+      continue
+    }
+    lassign $choice other delay
+    swap_flavor $leaf $other
+    lappend plan [list $leaf_name $other]
+    puts [format "SKEW plan: clk_core %s is %.1f ps early, %.1f ps of room: %s, about %.1f ps" \
+      $leaf_name $need $room $other $delay]
+  }
+
+  set handle [open $plan_file w]
+  foreach entry $plan {
+    puts $handle [join $entry " "]
+  }
+  close $handle
+  puts "SKEW plan: [llength $plan] swaps"
+  exit
+}
+
+# CHECK
+# The swaps of the plan are applied one by one in this mode and corner. A swap
+# that takes the worst setup or hold slack under its floor is dropped.
+set floors {max 5 min 4}
+set handle [open $plan_file]
+set plan [lmap line [split [string trim [read $handle]] "\n"] {
+  if {$line eq ""} continue
+  set line
+}]
+close $handle
+proc worst_ps {side} {
+  # The timer gives seconds.
+  return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+set limits {}
+foreach {side floor} $floors {
+  set before [worst_ps $side]
+  dict set limits $side [expr {min($before, $floor)}]
+  puts [format "SKEW check %s %s: worst %s slack %.1f ps before the swaps" $mode $::env(CORNERS) $side $before]
+}
+set kept {}
+foreach entry $plan {
+  lassign $entry name flavor
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 9034 "no instance $name for the swap"
+  }
+  set old [flavor_of $inst]
+  swap_flavor $inst $flavor
+  set broken {}
+  dict for {side limit} $limits {
+    set worst [worst_ps $side]
+    if {$worst < $limit} {
+      lappend broken [format "%s %.1f ps" $side $worst]
+    }
+  }
+  if {[llength $broken]} {
+    swap_flavor $inst $old
+    puts "SKEW check $mode $::env(CORNERS): $name to $flavor dropped, worst [join $broken {, }]"
+  } else {
+    lappend kept $entry
+  }
+}
+foreach {side floor} $floors {
+  puts [format "SKEW check %s %s: worst %s slack %.1f ps after %d swaps" $mode $::env(CORNERS) $side \
+    [worst_ps $side] [llength $kept]]
+}
+set handle [open $plan_file w]
+foreach entry $kept {
+  puts $handle [join $entry " "]
+}
+close $handle
+
+if {$step eq "write"} {
+  foreach pair $freed {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+  write_db $::env(RESULTS_DIR)/5_5_skew.odb
+}
