@@ -131,22 +131,25 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
-# Clock skew by flavor (flow/skew.tcl): clock buffers swap flavors where a
-# leaf still ends late or on a crossing over its aim, each swap measured at
-# SS, then kept only where no mode at either corner loses setup or hold
-# slack under its floor. Flavors share their layout, so no wire changes.
+# Clock skew and hold by flavor (flow/skew.tcl): clock buffers swap flavors
+# where a leaf still ends late or on a crossing over its aim, each swap
+# measured at SS; at FF, cells on paths with under 2 ps of hold take slower
+# flavors. A swap is kept only where no mode at either corner loses setup or
+# hold slack under its floor; the fast sessions run first, so that the slow
+# ones check the setup of the hold swaps. Flavors share their layout, so no
+# wire changes.
 SKEW := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skew.tcl $(POST_TREE_SETTINGS)
 
 skew: $(STAMPS)/skew.done
 $(STAMPS)/skew.done: $(STAMPS)/eco.done $(STAMPS)/skew.inputs
 	rm -f $@ $(ECO_LOGS)/5_5_skew_*.log
 	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_plan SKEW_STEP=plan SKEW_MODE=func CORNERS=slow
-	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_func_slow SKEW_STEP=check SKEW_MODE=func CORNERS=slow
-	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_shift_slow SKEW_STEP=check SKEW_MODE=shift CORNERS=slow
 	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_shift_fast SKEW_STEP=check SKEW_MODE=shift CORNERS=fast
-	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_write SKEW_STEP=write SKEW_MODE=func CORNERS=fast
-	cd $(ECO_LOGS) && grep -h '^SKEW' 5_5_skew_plan.log 5_5_skew_func_slow.log 5_5_skew_shift_slow.log \
-	  5_5_skew_shift_fast.log 5_5_skew_write.log > $(ECO_REPORTS)/5_5_skew.rpt
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_func_fast SKEW_STEP=check SKEW_MODE=func CORNERS=fast
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_shift_slow SKEW_STEP=check SKEW_MODE=shift CORNERS=slow
+	$(SKEW) RUN_LOG_NAME_STEM=5_5_skew_write SKEW_STEP=write SKEW_MODE=func CORNERS=slow
+	cd $(ECO_LOGS) && grep -h '^SKEW' 5_5_skew_plan.log 5_5_skew_shift_fast.log 5_5_skew_func_fast.log \
+	  5_5_skew_shift_slow.log 5_5_skew_write.log > $(ECO_REPORTS)/5_5_skew.rpt
 	cp $(RESULTS)/5_5_skew.odb $(RESULTS)/5_route.odb
 	touch $@
 

@@ -20,12 +20,13 @@ source [file join [file dirname [info script]] hooks checks.tcl]
 #   inside the window; where that is not enough for a crossing, the clk_core
 #   leaf at the other end takes LVT or RVT, as long as its latest sink stays
 #   3 ps inside clk_core's window. Each gain is measured in the session.
-# - check, once in each mode at each corner: the swaps are applied one by
-#   one, and a swap that takes the worst setup or hold slack under its floor
+# - check, once in each mode at each corner, FF first: the swaps are applied
+#   one by one, and a swap that takes the worst setup or hold slack under its floor
 #   (the worst slack before the swaps, or 5 ps of setup and 4 ps of hold,
 #   whichever is lower) is dropped. The last check writes the database. A
 #   swap dropped in a later session stays applied in the earlier sessions'
 #   checks of the swaps after it; on full-6's database none was dropped.
+#   At FF a check also repairs hold by flavor (HOLD BY FLAVOR below).
 set step $::env(SKEW_STEP)
 set mode $::env(SKEW_MODE)
 set plan_file $::env(RESULTS_DIR)/5_5_skew_plan.txt
@@ -267,7 +268,7 @@ if {$step eq "plan"} {
 
   set handle [open $plan_file w]
   foreach entry $plan {
-    puts $handle [join $entry " "]
+    puts $handle $entry
   }
   close $handle
   puts "SKEW plan: [llength $plan] swaps"
@@ -317,13 +318,75 @@ foreach entry $plan {
     lappend kept $entry
   }
 }
+
+# HOLD BY FLAVOR
+# At FF, an endpoint whose hold slack is under 2 ps gets slower flavors on
+# its path, a step at a time (SLVT to LVT to RVT), from the cell nearest the
+# endpoint back to the launching register, each step measured, until its
+# slack reaches 2 ps. In full-7 the ECO's last route of the whole design left
+# the scan input of u_scatter_gather.w_previous[71] at -0.1 ps at FF in both
+# modes, fed straight from the output of w_previous[127], whose leaf the
+# clock step had made 39 ps earlier. A slower flavor costs setup, which the
+# sessions at SS check afterwards against their floors.
+if {$::env(CORNERS) eq "fast"} {
+  set target_ps 2.0
+  set slower {SL L L R}
+  proc hold_slack_ps {pin} {
+    return [expr {[[lindex [find_timing_paths -to $pin -path_delay min -endpoint_path_count 1] 0] slack] * 1e12}]
+  }
+  # Endpoints and the cells of their paths are read before the first swap.
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -slack_max $target_ps -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach path_pin [lrange [[$end path] pins] 1 end] {
+      set iterm [sta::sta_to_db_pin $path_pin]
+      if {$iterm in {"" NULL}} break
+      set name [[$iterm getInst] getName]
+      if {[lsearch -exact $cells $name] < 0} {
+        lappend cells $name
+      }
+      if {[string match */CLK [get_full_name $path_pin]]} break
+    }
+    lappend misses [list [$end pin] [expr {[$end slack] * 1e12}] $cells]
+  }
+  foreach miss $misses {
+    lassign $miss pin first cells
+    set pin_name [get_full_name $pin]
+    set slack [hold_slack_ps $pin]
+    set steps {}
+    foreach name $cells {
+      if {$slack >= $target_ps} break
+      if {[string match u_clock_reset.* $name] || [string match clk* $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]] ||
+          ![regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavor]} continue
+      while {$slack < $target_ps && [dict exists $slower $flavor]} {
+        set next [dict get $slower $flavor]
+        swap_flavor $inst $next
+        set after [hold_slack_ps $pin]
+        if {$after <= $slack} {
+          swap_flavor $inst $flavor
+          break
+        }
+        lappend kept [list $name $next]
+        lappend steps "$name $next"
+        set slack $after
+        set flavor $next
+      }
+    }
+    puts [format "SKEW hold %s %s: %s from %.1f to %.1f ps by %s" $mode $::env(CORNERS) $pin_name \
+      $first $slack [expr {[llength $steps] ? [join $steps ", "] : "nothing"}]]
+  }
+}
+
 foreach {side floor} $floors {
   puts [format "SKEW check %s %s: worst %s slack %.1f ps after %d swaps" $mode $::env(CORNERS) $side \
     [worst_ps $side] [llength $kept]]
 }
 set handle [open $plan_file w]
 foreach entry $kept {
-  puts $handle [join $entry " "]
+  puts $handle $entry
 }
 close $handle
 
