@@ -434,6 +434,25 @@ five clk_core leaves of u_host_fifo_to_host's storage to LVT or RVT (8 to
 11 ps), against four clk_h leaves east of channel 3's page buffers that hang
 on a repair buffer of the tree net, and gave m_axi_wdata[34] its own buffer.
 
+Run full-7 took that step to sign-off: all three clocks inside their windows
+and no clock pin over 60 ps, but a crossing to clk_h of 81 ps, since the
+nets that the step routes again, and the ECO's last route of the whole
+design, moved untouched leaves by up to 9 ps; and one scan input 0.07 ps
+short of hold at FF, fed from a register whose leaf the step had made 39 ps
+earlier. A last stage after the ECO (flow/skew.tcl) closes such remainders
+without routing, since the flavors of a cell share one layout:
+
+* the same rules as the clock step, with SLVT on a late divided leaf's own
+  chain and on itself, or LVT or RVT on the clk_core leaf at the other end
+  of a crossing, each gain measured at SS;
+* at FF, every path with under 2 ps of hold takes slower flavors on its
+  cells, from the endpoint back to the launching register, a step at a
+  time;
+* each swap is kept only where every mode at both corners keeps its worst
+  setup over 5 ps and its worst hold over 4 ps, or over its figure before
+  the swaps where that is lower. The fast sessions run first, so that the
+  slow ones check the setup of the hold swaps.
+
 Resets
 ------
 
