@@ -8,13 +8,9 @@ streams on the east edge. These notes give what the chip must provide around
 it to place and time the block. The ports and registers are specified in the
 Jihlava-NFC interface, and the floorplan and budgets in the Jihlava-NFC plan.
 
-Figures below come from run full-5 (the flow of commit 6d54426, release
-1.0), which is not signed off. The views are rebuilt from whichever run is
-handed over, and its figures replace these. The later run full-6 (commit
-01f286a) closes full-5's shift-mode hold and outline misses and moves the
-clock insertion; its figures are in its run record and are not carried into
-these notes, since no release was cut from it. The sign-off pending list
-holds the open items of the latest run.
+Figures below come from run full-8 (the flow of commit 68136fe, release
+1.1), which gives SIGNOFF PASS. The views are rebuilt from whichever run is
+handed over, and its figures replace these.
 
 Outline and pins
 ----------------
@@ -31,53 +27,53 @@ running south to north. The pin placer mixes the bits of an interface's ports
 within the interface's region, so extents of one interface overlap. The
 position of every pin is in ``reports/pins.csv`` of the views.
 
-.. Printed by scripts/pin_table.py from the final database of run full-5.
+.. Printed by scripts/pin_table.py from the final database of run full-8.
 
 ===== ======= ====== ==== ======================= =====
 edge  from um to um  pins port                    layer
 ===== ======= ====== ==== ======================= =====
-north 6.25    216.88 64   ``m_axi_araddr[63:0]``  M5
-north 17.00   224.46 64   ``m_axi_awaddr[63:0]``  M5
-north 50.70   222.16 2    ``m_axi_arburst[1:0]``  M5
-north 113.77  155.53 128  ``m_axi_rdata[127:0]``  M5
-north 130.28  228.01 8    ``m_axi_awlen[7:0]``    M5
-north 151.12  154.96 3    ``m_axi_rid[2:0]``      M5
-north 152.17  216.68 2    ``m_axi_rresp[1:0]``    M5
-north 153.32  153.32 1    ``m_axi_rlast``         M5
-north 153.61  153.61 1    ``m_axi_rvalid``        M5
-north 154.28  154.28 1    ``m_axi_rready``        M5
-north 158.12  158.12 1    ``m_axi_arvalid``       M5
+north 6.25    218.70 64   ``m_axi_awaddr[63:0]``  M5
+north 6.35    222.54 8    ``m_axi_arlen[7:0]``    M5
+north 116.17  164.46 128  ``m_axi_rdata[127:0]``  M5
+north 129.80  222.35 3    ``m_axi_awsize[2:0]``   M5
+north 136.72  215.53 64   ``m_axi_araddr[63:0]``  M5
+north 155.63  155.63 1    ``m_axi_rready``        M5
+north 155.72  155.72 1    ``m_axi_rvalid``        M5
+north 156.59  215.15 2    ``m_axi_rresp[1:0]``    M5
+north 157.55  160.52 3    ``m_axi_rid[2:0]``      M5
+north 158.32  158.32 1    ``m_axi_arvalid``       M5
 north 158.41  158.41 1    ``m_axi_arready``       M5
-north 158.51  224.56 8    ``m_axi_arlen[7:0]``    M5
-north 158.70  160.24 3    ``m_axi_arid[2:0]``     M5
-north 160.52  216.49 2    ``m_axi_bresp[1:0]``    M5
-north 161.48  161.48 1    ``m_axi_awready``       M5
-north 162.25  162.25 1    ``m_axi_bvalid``        M5
-north 162.54  162.54 1    ``m_axi_bready``        M5
-north 162.64  162.64 1    ``m_axi_awvalid``       M5
-north 172.72  193.84 3    ``m_axi_arsize[2:0]``   M5
-north 172.91  175.69 2    ``m_axi_awburst[1:0]``  M5
-north 185.96  227.44 3    ``m_axi_awsize[2:0]``   M5
-north 203.44  203.44 1    ``m_axi_wready``        M5
-north 203.63  213.04 16   ``m_axi_wstrb[15:0]``   M5
-north 204.01  204.01 1    ``m_axi_wvalid``        M5
-north 209.77  228.20 128  ``m_axi_wdata[127:0]``  M5
-north 211.12  223.02 3    ``m_axi_awid[2:0]``     M5
-north 212.56  212.56 1    ``m_axi_wlast``         M5
-north 216.30  216.78 3    ``m_axi_bid[2:0]``      M5
-north 228.30  282.44 32   ``ahb_haddr[31:0]``     M5
-north 229.16  232.14 32   ``ahb_hrdata[31:0]``    M5
-north 232.24  232.24 1    ``ahb_hready``          M5
-north 232.33  232.33 1    ``ahb_hreadyout``       M5
-north 232.43  232.43 1    ``ahb_hresp``           M5
-north 232.52  232.52 1    ``ahb_hsel``            M5
-north 232.62  279.37 2    ``ahb_htrans[1:0]``     M5
-north 232.72  235.69 32   ``ahb_hwdata[31:0]``    M5
-north 235.79  235.79 1    ``ahb_hwrite``          M5
-north 235.88  236.17 4    ``irq[3:0]``            M5
-north 279.47  279.66 3    ``ahb_hsize[2:0]``      M5
-north 279.76  280.04 4    ``ahb_hprot[3:0]``      M5
-north 280.14  280.33 3    ``ahb_hburst[2:0]``     M5
+north 158.51  159.95 3    ``m_axi_arid[2:0]``     M5
+north 160.43  160.43 1    ``m_axi_awready``       M5
+north 160.72  214.96 2    ``m_axi_bresp[1:0]``    M5
+north 161.00  161.00 1    ``m_axi_rlast``         M5
+north 161.39  161.39 1    ``m_axi_awvalid``       M5
+north 161.48  161.48 1    ``m_axi_bready``        M5
+north 161.68  161.68 1    ``m_axi_bvalid``        M5
+north 166.48  227.72 8    ``m_axi_awlen[7:0]``    M5
+north 171.95  173.68 2    ``m_axi_awburst[1:0]``  M5
+north 173.10  223.31 3    ``m_axi_arsize[2:0]``   M5
+north 176.84  222.44 3    ``m_axi_awid[2:0]``     M5
+north 205.93  216.11 16   ``m_axi_wstrb[15:0]``   M5
+north 208.04  208.04 1    ``m_axi_wready``        M5
+north 208.14  208.14 1    ``m_axi_wvalid``        M5
+north 211.50  228.01 128  ``m_axi_wdata[127:0]``  M5
+north 213.32  225.32 2    ``m_axi_arburst[1:0]``  M5
+north 214.86  215.24 3    ``m_axi_bid[2:0]``      M5
+north 215.82  215.82 1    ``m_axi_wlast``         M5
+north 228.11  282.25 32   ``ahb_haddr[31:0]``     M5
+north 228.97  231.95 32   ``ahb_hrdata[31:0]``    M5
+north 232.04  232.04 1    ``ahb_hready``          M5
+north 232.14  232.14 1    ``ahb_hreadyout``       M5
+north 232.24  232.24 1    ``ahb_hresp``           M5
+north 232.33  232.33 1    ``ahb_hsel``            M5
+north 232.43  279.18 2    ``ahb_htrans[1:0]``     M5
+north 232.52  235.50 32   ``ahb_hwdata[31:0]``    M5
+north 235.60  235.60 1    ``ahb_hwrite``          M5
+north 235.69  235.98 4    ``irq[3:0]``            M5
+north 279.28  279.47 3    ``ahb_hsize[2:0]``      M5
+north 279.56  279.85 4    ``ahb_hprot[3:0]``      M5
+north 279.95  280.14 3    ``ahb_hburst[2:0]``     M5
 east  54.73   67.40  64   ``codec_tx_data[63:0]`` M4
 east  54.83   67.69  64   ``codec_rx_data[63:0]`` M4
 east  55.21   55.21  1    ``codec_rx_valid``      M4
@@ -89,68 +85,68 @@ east  61.16   61.16  1    ``codec_tx_ready``      M4
 east  63.37   63.37  1    ``codec_rx_ready``      M4
 east  66.92   66.92  1    ``codec_tx_last``       M4
 east  67.79   67.79  1    ``codec_flush``         M4
-south 16.24   42.25  64   ``phy0_tx_data[63:0]``  M5
-south 37.64   37.64  1    ``phy0_tx_ready``       M5
-south 42.92   70.28  3    ``phy0_tx_kind[2:0]``   M5
-south 43.50   61.36  64   ``phy0_rx_data[63:0]``  M5
-south 43.60   43.60  1    ``phy0_tx_last``        M5
-south 61.55   61.55  1    ``phy0_rx_valid``       M5
-south 61.64   61.64  1    ``phy0_rx_ready``       M5
-south 61.74   61.74  1    ``phy0_rx_last``        M5
-south 64.24   64.24  1    ``phy0_flush``          M5
-south 68.84   69.32  4    ``phy0_rb_n[3:0]``      M5
-south 70.09   70.57  4    ``phy0_ce_n[3:0]``      M5
-south 70.19   70.19  1    ``phy0_wp_n``           M5
-south 70.67   70.67  1    ``phy0_tx_valid``       M5
-south 72.78   84.88  64   ``phy1_rx_data[63:0]``  M5
-south 77.00   105.52 64   ``phy1_tx_data[63:0]``  M5
-south 77.77   77.77  1    ``phy1_rx_last``        M5
-south 80.56   80.56  1    ``phy1_rx_ready``       M5
-south 80.65   80.65  1    ``phy1_rx_valid``       M5
-south 102.16  102.16 1    ``phy1_tx_last``        M5
-south 103.50  103.50 1    ``phy1_tx_ready``       M5
-south 106.28  106.28 1    ``phy1_tx_valid``       M5
-south 107.53  140.27 3    ``phy1_tx_kind[2:0]``   M5
-south 113.39  113.87 4    ``phy1_rb_n[3:0]``      M5
-south 115.31  115.31 1    ``phy1_flush``          M5
-south 115.88  117.23 4    ``phy1_ce_n[3:0]``      M5
-south 126.92  126.92 1    ``phy1_wp_n``           M5
-south 147.18  147.18 1    ``clk_core``            M5
-south 147.28  147.28 1    ``scan_clk``            M5
-south 148.43  148.43 1    ``phy2_wp_n``           M5
-south 156.88  156.88 1    ``phy2_tx_valid``       M5
-south 169.84  170.41 4    ``phy2_rb_n[3:0]``      M5
-south 172.52  172.52 1    ``phy2_flush``          M5
-south 172.62  173.48 4    ``phy2_ce_n[3:0]``      M5
-south 174.54  195.95 64   ``phy2_tx_data[63:0]``  M5
-south 176.56  215.92 3    ``phy2_tx_kind[2:0]``   M5
-south 177.23  177.23 1    ``phy2_tx_ready``       M5
-south 179.15  179.15 1    ``phy2_tx_last``        M5
-south 187.60  206.99 64   ``phy2_rx_data[63:0]``  M5
-south 187.88  187.88 1    ``phy2_rx_last``        M5
-south 188.36  188.36 1    ``phy2_rx_ready``       M5
-south 188.46  188.46 1    ``phy2_rx_valid``       M5
-south 217.93  236.56 64   ``phy3_rx_data[63:0]``  M5
-south 218.03  222.06 4    ``phy3_ce_n[3:0]``      M5
-south 218.12  218.12 1    ``phy3_rx_ready``       M5
-south 218.41  218.41 1    ``phy3_flush``          M5
-south 218.60  221.87 4    ``phy3_rb_n[3:0]``      M5
-south 219.47  219.47 1    ``phy3_rx_last``        M5
-south 219.66  219.66 1    ``phy3_wp_n``           M5
-south 221.10  221.10 1    ``phy3_rx_valid``       M5
-south 225.61  272.08 3    ``phy3_tx_kind[2:0]``   M5
-south 235.79  271.88 64   ``phy3_tx_data[63:0]``  M5
-south 241.84  241.84 1    ``phy3_tx_last``        M5
-south 242.80  242.80 1    ``phy3_tx_valid``       M5
-south 242.99  242.99 1    ``phy3_tx_ready``       M5
+south 16.24   45.13  64   ``phy0_tx_data[63:0]``  M5
+south 32.27   32.27  1    ``phy0_tx_ready``       M5
+south 42.92   69.90  3    ``phy0_tx_kind[2:0]``   M5
+south 44.17   61.93  64   ``phy0_rx_data[63:0]``  M5
+south 45.32   45.32  1    ``phy0_tx_last``        M5
+south 62.99   62.99  1    ``phy0_rx_valid``       M5
+south 63.08   63.08  1    ``phy0_rx_ready``       M5
+south 63.18   63.18  1    ``phy0_rx_last``        M5
+south 69.61   70.67  4    ``phy0_ce_n[3:0]``      M5
+south 69.71   69.71  1    ``phy0_wp_n``           M5
+south 69.80   69.80  1    ``phy0_tx_valid``       M5
+south 70.00   70.28  4    ``phy0_rb_n[3:0]``      M5
+south 70.38   70.38  1    ``phy0_flush``          M5
+south 72.78   84.49  64   ``phy1_rx_data[63:0]``  M5
+south 78.73   78.73  1    ``phy1_rx_last``        M5
+south 79.40   106.09 64   ``phy1_tx_data[63:0]``  M5
+south 80.94   80.94  1    ``phy1_rx_valid``       M5
+south 81.23   81.23  1    ``phy1_rx_ready``       M5
+south 104.08  104.08 1    ``phy1_tx_last``        M5
+south 104.75  104.75 1    ``phy1_tx_ready``       M5
+south 107.92  140.17 3    ``phy1_tx_kind[2:0]``   M5
+south 109.16  109.16 1    ``phy1_flush``          M5
+south 111.85  111.85 1    ``phy1_tx_valid``       M5
+south 112.91  113.29 4    ``phy1_rb_n[3:0]``      M5
+south 114.25  116.17 4    ``phy1_ce_n[3:0]``      M5
+south 131.82  131.82 1    ``phy1_wp_n``           M5
+south 147.08  147.08 1    ``clk_core``            M5
+south 147.18  147.18 1    ``scan_clk``            M5
+south 156.20  156.20 1    ``phy2_wp_n``           M5
+south 162.64  162.64 1    ``phy2_tx_valid``       M5
+south 171.85  172.43 4    ``phy2_rb_n[3:0]``      M5
+south 174.73  174.73 1    ``phy2_flush``          M5
+south 174.92  175.69 4    ``phy2_ce_n[3:0]``      M5
+south 178.28  215.72 3    ``phy2_tx_kind[2:0]``   M5
+south 178.86  195.08 64   ``phy2_tx_data[63:0]``  M5
+south 180.78  180.78 1    ``phy2_tx_ready``       M5
+south 182.51  182.51 1    ``phy2_tx_last``        M5
+south 193.07  193.07 1    ``phy2_rx_ready``       M5
+south 193.16  193.16 1    ``phy2_rx_valid``       M5
+south 195.28  195.28 1    ``phy2_rx_last``        M5
+south 195.37  210.25 64   ``phy2_rx_data[63:0]``  M5
+south 217.84  217.84 1    ``phy3_rx_last``        M5
+south 217.93  221.20 4    ``phy3_rb_n[3:0]``      M5
+south 218.03  235.88 64   ``phy3_rx_data[63:0]``  M5
+south 218.22  218.22 1    ``phy3_flush``          M5
+south 218.70  221.29 4    ``phy3_ce_n[3:0]``      M5
+south 219.28  219.28 1    ``phy3_rx_ready``       M5
+south 220.24  220.24 1    ``phy3_rx_valid``       M5
+south 221.00  221.00 1    ``phy3_wp_n``           M5
+south 226.19  249.23 3    ``phy3_tx_kind[2:0]``   M5
+south 236.27  272.08 64   ``phy3_tx_data[63:0]``  M5
+south 242.60  242.60 1    ``phy3_tx_last``        M5
+south 243.85  243.85 1    ``phy3_tx_valid``       M5
+south 243.95  243.95 1    ``phy3_tx_ready``       M5
 west  54.73   54.73  1    ``rst_q_n``             M4
-west  54.83   91.50  16   ``scan_out[15:0]``      M4
-west  55.98   55.98  1    ``rst_core_n``          M4
-west  67.69   67.69  1    ``rst_h_n``             M4
-west  69.71   69.71  1    ``clk_div_sync``        M4
-west  70.00   70.00  1    ``scan_mode``           M4
-west  91.40   93.04  16   ``scan_in[15:0]``       M4
-west  92.94   92.94  1    ``scan_en``             M4
+west  54.83   83.34  16   ``scan_out[15:0]``      M4
+west  55.88   55.88  1    ``rst_core_n``          M4
+west  72.59   72.59  1    ``clk_div_sync``        M4
+west  72.97   72.97  1    ``rst_h_n``             M4
+west  73.64   73.64  1    ``scan_mode``           M4
+west  91.50   92.94  16   ``scan_in[15:0]``       M4
+west  93.04   93.04  1    ``scan_en``             M4
 ===== ======= ====== ==== ======================= =====
 
 Clocks
@@ -168,30 +164,28 @@ must therefore be balanced to the same root so that their clock arrives with
 the mean insertion below. The limits at SS are 300 to 350 ps for clk_core and
 360 to 420 ps for clk_h and clk_q, measured from the clk_core pin.
 
-.. From reports/clocks.csv of run full-5, written by scripts/clock_report.py.
+.. From reports/clocks.csv of run full-8, written by scripts/clock_report.py.
 
 ======== ====== ============ ========= =========== ============ ========= ===========
 clock    sinks  SS earliest  SS mean   SS latest   FF earliest  FF mean   FF latest
 ======== ====== ============ ========= =========== ============ ========= ===========
-clk_core 2,879  323.0        337.5     358.4       190.6        203.4     230.5
-clk_h    5,410  348.3        383.6     432.0       226.5        242.0     283.8
-clk_q    3,324  370.5        394.4     412.8       232.7        249.0     268.0
+clk_core 2,879  304.0        329.8     348.7       185.7        209.8     228.0
+clk_h    5,410  370.3        384.7     414.6       234.9        243.9     280.8
+clk_q    3,324  363.5        379.8     396.3       227.2        238.8     255.4
 ======== ====== ============ ========= =========== ============ ========= ===========
 
 All figures are in ps. The sinks include the page buffer and descriptor cache
-clock pins (8 on clk_core, 4 on clk_h). Skew within each clock is 35, 84 and
-42 ps at SS. The worst crossing skew is 100 ps between clk_core and clk_h
-(u_host_fifo_to_host to u_axi_master.m_axi_wdata) and 83 ps between clk_core
-and clk_q (u_clock_reset.abort_c to a channel 3 page buffer job FIFO),
-against the specification's 80 ps. The latest clk_core sinks (109 above
-350 ps) and the earliest and latest clk_h sinks (descriptor cache 0's clock
-pin at 348 ps and eight AXI write data registers at about 430 ps) lie outside
-their windows. These are open items of run full-5.
+clock pins (8 on clk_core, 4 on clk_h). Every sink lies inside its clock's
+window at SS. Skew within each clock is 45, 44 and 33 ps at SS. The worst
+crossing skew is 76.9 ps between clk_core and clk_h (u_host_fifo_to_host's
+storage to u_axi_master.m_axi_wdata[59]) and 66.4 ps between clk_core and
+clk_q (a channel 0 page buffer job FIFO pointer to its cycle generator),
+against the specification's 80 ps.
 
 The Liberty models describe the clk_core ports only (see Views). Their arcs are
 measured from the clk_core pin and already contain the block's insertion, so
 integration must not add it again. The pin carries min_clock_tree_path and
-max_clock_tree_path values (20 to 359 ps at SS). The low end is the divider
+max_clock_tree_path values (20 to 345 ps at SS). The low end is the divider
 flops beside the pin, not an interface register, so the tree at the top is
 balanced to the means above.
 
@@ -200,10 +194,10 @@ Divider alignment
 
 clk_div_sync is an input on clk_core with 400 ps of the 1,000 ps period
 outside the block and a minimum delay of 0, like the codec ports. Its register
-is on the balanced clk_core tree (336 ps at SS), and its input carries hold
-buffers, so the Liberty model gives it a setup of -57 ps and a hold of 98 ps
-at SS (-76 ps and 96 ps at FF) for a rising input, both relative to the
-rising edge at the clk_core pin. A driver clocked from the same root
+is on the balanced clk_core tree (330 ps at SS), and its input carries hold
+buffers, so the Liberty model gives it a setup of -203 ps and a hold of
+236 ps at SS (-136 ps and 153 ps at FF) for a rising input, both relative to
+the rising edge at the clk_core pin. A driver clocked from the same root
 with the insertion above meets the hold with room to spare.
 
 * clk_div_sync is high for one clk_core cycle, the phase-0 cycle of the chip's
@@ -233,31 +227,32 @@ The table gives the worst slack of each ordered pair of clocks in functional
 mode, with extracted parasitics and 5% OCV. The endpoints are in
 ``reports/timing_func_slow.csv`` and ``reports/timing_func_fast.csv``.
 
-.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-5, written by scripts/timing_pairs.tcl.
+.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-8, written by scripts/timing_pairs.tcl.
 
 ======== ======== ======== ======= ======== =======
 launch   capture  SS setup SS hold FF setup FF hold
 ======== ======== ======== ======= ======== =======
-clk_core clk_core 29.6     21.9    305.5    6.9
-clk_core clk_h    16.8     149.1   365.6    50.7
-clk_core clk_q    70.5     141.6   301.0    52.9
-clk_h    clk_core 37.6     167.5   338.7    88.8
-clk_h    clk_h    330.0    28.4    569.7    4.7
-clk_h    clk_q    728.8    133.7   1235.8   52.2
-clk_q    clk_core 1.9      103.5   332.5    19.5
-clk_q    clk_h    697.4    155.9   1268.6   64.3
-clk_q    clk_q    850.9    24.7    913.6    5.4
+clk_core clk_core 53.3     15.9    289.1    6.4
+clk_core clk_h    55.8     139.4   363.3    50.8
+clk_core clk_q    50.8     129.3   307.9    57.5
+clk_h    clk_core 65.1     156.9   345.8    69.4
+clk_h    clk_h    307.4    24.3    536.9    3.0
+clk_h    clk_q    820.4    126.5   1252.5   56.3
+clk_q    clk_core 21.4     86.0    355.4    14.6
+clk_q    clk_h    721.8    159.5   1258.6   59.7
+clk_q    clk_q    827.6    16.3    898.3    4.6
 ======== ======== ======== ======= ======== =======
 
-All slacks are in ps. The worst setup at SS is 1.9 ps, from clk_q into
-clk_core, and the worst hold at FF is 4.7 ps, inside clk_h.
+All slacks are in ps. The worst setup at SS is 21.4 ps, from clk_q into
+clk_core, and the worst hold at FF is 3.0 ps, inside clk_h.
 
-In shift mode the worst scan_clk hold in these reports is 28.4 ps at SS and
-4.7 ps at FF. Sign-off reads -9.3 ps at FF on 69 PHY input paths, such as
-phy0_rx_last into channel 0's rx_port_last. It times those registers through
-the cycle generators' clock gates. The flow and these reports do not see the
-miss, which fits OpenSTA passing no clock through a gate whose test enable is
-held. That miss is an open item of run full-5.
+In shift mode the worst scan_clk hold in these reports is 16.3 ps at SS and
+3.0 ps at FF, as in sign-off. OpenSTA passes no clock through a clock gate
+whose test enable is held, so the reports' shift-mode sessions leave the
+gates' test enables free, and the PHY port registers behind the cycle
+generators' gates are timed as sign-off times them. A chip-level timer that
+reads the shift-mode SDC as written holds scan_en and leaves those registers
+untimed.
 
 Resets
 ------
@@ -337,11 +332,11 @@ share of the drop, and the chip's own drop from the bumps to the feed points
 adds to it, so the chip's share must be budgeted with this level's figures.
 
 ========================= ==============
-item                      run full-5
+item                      run full-8
 ========================= ==============
-power at workload         86.5 mW
-static drop, VDD          1.24% (7.8 mV)
-static drop, VSS          1.42% (9.0 mV)
+power at workload         87.0 mW
+static drop, VDD          1.25% (7.9 mV)
+static drop, VSS          1.38% (8.7 mV)
 limit of this level       2% (12.6 mV)
 ========================= ==============
 
@@ -356,7 +351,7 @@ ports carry 8.0 GB/s each way, so the block sustains 6.4 GB/s at any queue
 depth. That figure is the block's capacity at the NAND rate. A real PHY also
 spends bus time on command, address and status cycles and on the waits tWB,
 tADL, tWHR and tRR, so the bandwidth seen at the chip is lower. The sustained
-workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-5,
+workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-8,
 and the run in which all four channels start programs in the same cycle
 (+test=lane_rate +then=worst_start) measured 7,891 MB/s.
 

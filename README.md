@@ -12,7 +12,7 @@ macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final database of run full-6 without its wires:
+The picture shows the final database of run full-8 without its wires:
 standard cells in grey, clock tree cells in green, the clock root (the
 clk_core port buffer, the divider and the clock muxes) in red, the SRAM
 macros in blue and the pins in orange on the die edge. The eight page buffers
@@ -22,100 +22,95 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-The design is not signed off. The reference run is full-6 (runs/full_6.rst):
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build
-folder, at commit 01f286a. It gives SIGNOFF FAIL: 24 checks pass, and
-slack, clocks and goals fail. Slack and goals failed only on pending rows
-that nothing failed under any more, and those rows are gone; the clocks
-check fails on one clock pin. Judged again on full-6's databases with the
-new pending list (`signoff run --only lock,clocks,slack,goals`), lock and
-slack pass and clocks is open on its pending row; goals cannot be judged
-alone there, since it needs the bench and size figures.
+The design is signed off. The reference run is full-8 (runs/full_8.rst):
+`make signoff SIGNOFF_ARGS=--record` at commit 68136fe gives SIGNOFF PASS
+(27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record
+are not applicable in the clone), and every one of the project's own checks
+passes, the clock report among them. The run was made in full-6's clean
+clone with its build folder kept: make redid only the stages whose inputs'
+content had changed since full-6 (the ECO ran in full-7 at inputs equal to
+68136fe's, and the skew stage, the final stage, the views and the sign-off
+in full-8). In the working checkout, with the recorded figures and the empty
+pending list, `signoff run --only lock` passes.
 
-Closed in full-6:
+Closed in full-8, against full-6:
 
-- hold in shift mode at FF (+4.4 ps; -9.3 ps in full-5), since the ECO's
-  shift-mode sessions now time the registers behind the clock gates,
-- the frozen outline: die 288.468 x 146.07 um = 42,136.5 um2,
-- clk_core's insertion window (305 to 349 ps) and clk_q's (363 to 396 ps),
-  the skew within each clock (44, 71 and 33 ps) and the clk_q crossing
-  (66 ps),
-- setup in both modes at every corner (+16.5 ps at SS), hold in functional
-  mode at every corner (+5.0 ps at FF), data slew (0 pins over 320 ps),
-- the rtl check, DRC, LVS, routing, static IR drop, power, equivalence,
-  gatesim, crossings, coverage and mutants, and the project's scan shift,
-  four-state, views, Vt share, floorplan and feed point checks.
+- clk_h's insertion window: 370 to 415 ps (371 to 442 in full-6), and with
+  it the crossing skew between clk_core and clk_h: 76.9 ps (112.3),
+- clock slew: every clock pin within 60 ps at TT (27.5 ps worst; one pin at
+  74.3 ps in full-6).
 
-Open, each in `signoff/pending` with its figure:
+The tree script balances the leaves on the placement estimate, which draws
+each wire straight, while the router took two clk_h wires round channel 2's
+and channel 3's page buffers. The ECO therefore starts with a clock step on
+the routed database and its extracted wires (flow/eco_clock.tcl): late
+leaves lose delay buffers of their own chains, crossings over their aim are
+closed from the other end by the clk_core leaf's flavor, and a clock pin
+with a slow edge gets a buffer of its own. A last stage after the ECO
+(flow/skew.tcl) closes what the ECO's routes moved, without routing, by
+swapping cells between flavors, which share one layout; it also repaired
+three scan inputs that the ECO's last route had left at -0.1 to 1.5 ps of
+hold at FF. The Jihlava-NFC plan (section Crossing aims) gives the rules.
 
-- clock slew at TT: 74.3 ps against 60 ps on one clock pin,
-  u_axi_master.m_axi_wdata[34];
-- the clock report: clk_h's latest sinks at 442 ps (window 360 to 420) and
-  the crossing skew between clk_core and clk_h, 112 ps against 80 ps.
+Also met, as in full-6: clk_core's window (304 to 349 ps) and clk_q's (364
+to 396 ps), the skew within each clock (45, 44 and 33 ps), the clk_q
+crossing (66 ps), setup in both modes at every corner (+21.4 ps at SS),
+hold at every corner (+3.0 ps at FF in both modes), data slew, the frozen
+outline, the rtl check, DRC, LVS, routing, static IR drop, power,
+equivalence, gatesim, crossings, coverage and mutants, and the project's
+scan shift, four-state, views, Vt share, floorplan and feed point checks.
 
-Both come from the clk_h leaves in the pocket east of channel 3's first page
-buffer. Their tree buffer stands 57 um west, and the straight leg between
-them runs through the 2.16 um gap between the page buffers and the
-descriptor caches, which the tree script counts as clear; the route goes
-round the macros (run record cts-9). This is the fifth tree attempt (cts-2
-clustering, full-2 to full-4 leaf balancing and aims, full-5 bounded leaves
-and crossing aims, full-6 SLVT clk_core tree and fine root step, with the
-cts-9 trials on the pocket). The cts-9 trials closed that gap to the leaf
-test and relayed the blocked leaves: at global route the pocket's flops went
-from 461 to 428 ps and the crossing from 110 to 74 ps, but descriptor cache
-3's pin moved from 417 to 445 ps, and driving that pin from south of the
-page buffers brought it to 413 ps but left another clk_h flop at 447 ps.
-Neither trial was kept, and neither was routed.
+The pending list is empty. What the reference run leaves thin is listed in
+its record: hold at FF has 3.0 ps of margin, and four clk_h leaves on a
+repair buffer of the tree net end at up to 415 ps with no delay buffer of
+their own, 3 ps inside the crossing limit at their worst pair.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
-reasons, listed in that section. Commits after 01f286a change only documents
-and run records.
+reasons, listed in that section. Commits after 68136fe change only documents,
+run records, the recorded figures and the pending list.
 
 ## Targets
 
-Figures are from run full-6 (commit 01f286a) unless the row says otherwise.
+Figures are from run full-8 (commit 68136fe) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +16.5 ps worst over both modes and all corners | full-6 |
-| hold | met at every corner | +5.0 ps at FF in functional mode, +4.4 ps at FF in shift mode | full-6 |
-| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-6 |
-| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-6 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 305 to 349, clk_h 371 to 442, clk_q 363 to 396 ps (SPEF, SS); clk_h not met | full-6 |
-| skew | 80 ps within each clock and at crossings | within: 44, 71, 33 ps; crossings 112.3 ps (clk_h, not met) and 66.1 ps (clk_q) | full-6 |
-| clock slew | 60 ps at TT on clock pins | 74.3 ps on one pin, not met; every other pin within | full-6 |
-| data slew | 320 ps at SS | 0 pins over | full-6 |
-| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-6 |
-| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-6 |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-6 |
-| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-6 |
-| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-6 (bench) |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +21.4 ps worst over both modes and all corners | full-8 |
+| hold | met at every corner | +3.0 ps at FF in functional and in shift mode | full-8 |
+| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-8 |
+| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-8 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-8 |
+| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) | full-8 |
+| clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-8 |
+| data slew | 320 ps at SS | 0 pins over | full-8 |
+| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-8 |
+| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-8 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-8 |
+| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-8 |
+| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-8 (bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
-| size | about 50,000 placed cells (estimate), 12 macros | 68,441 synthesized (sign-off's count), 81,732 final (11,795 of them hold buffers), 12 macros | full-6 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-6 |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-6 |
-| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF FAIL, the misses listed above | full-6 |
+| size | about 50,000 placed cells (estimate), 12 macros | 68,441 synthesized (sign-off's count), 81,782 final (11,853 of them hold buffers), 12 macros | full-8 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-8 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-8 |
+| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-8 |
 
 Figures of all runs are in runs/table.rst. The cell count is over the
 requirements' estimate because an ASAP7 flop has no enable, so every stored
 bit of the queues and crossing FIFOs costs a flop and a hold multiplexer, and
-the tree and hold repair add about 13,000 cells (run full-6). The Jihlava-NFC plan
+the tree and hold repair add about 13,000 cells (run full-8). The Jihlava-NFC plan
 (section Measured size) gives the cells by unit and by flow step, and lists
 the three surviving mutants (section Verification).
 
 ## Release
 
-Release 1.0 is commit 6d54426 as built and judged by run full-5, and the
-views that its `make views` wrote (runs/release_1_0.rst lists them with
-their checksums). It is not signed off: `make signoff` gave SIGNOFF FAIL and
-`signoff run --release` gave SIGNOFF FAIL on the same three checks, and its
-open items (full-5's) are listed in runs/release_1_0.rst. The Jihlava-NFC
-integration notes give the release's pin table, insertion, timing by clock
-pair, supply figures and views. Run full-6 came after release 1.0 and
-closes its shift-mode hold and outline misses; no new release was cut from
-it.
+Release 1.1 is commit 52179a5, as built by run full-8 and judged by
+`signoff run --release`, which gives SIGNOFF PASS (runs/release_1_1.rst
+lists the commands, verdicts and the views with their checksums). The
+Jihlava-NFC integration notes give its pin table, insertion, timing by clock
+pair, supply figures and views. Release 1.0 (commit 6d54426, run full-5,
+runs/release_1_0.rst) was not signed off.
 
 ## Tools
 
