@@ -215,6 +215,8 @@ through their chains in the final netlist, 3,124 of them lead only to scan
 inputs, 1,056 to scan inputs and logic, 1,289 to flop data inputs and 8,125
 to logic alone. The flow repairs shift paths too, since it leaves the scan
 enable free. Why the logic paths take so many has not been traced yet.
+The final netlist of run full-8 has 81,782 cells, 11,853 of them hold
+buffers; the table above was not made again for it.
 
 Clocks
 ------
@@ -804,9 +806,9 @@ figure                                        run record
 cells by unit, flop counts, cell area          synth-1
 placed cells, utilization                      place-1, place-2
 hold buffers at the tree and global route     cts-2, full-1
-insertion and skew per clock and at crossings  full-1 to full-6 (routed, SPEF)
-setup and hold slack per pair of clocks        full-1 to full-6 (routed, SPEF)
-port register skew, power, static IR drop      full-1, full-3 to full-6 (sign-off)
+insertion and skew per clock and at crossings  full-1 to full-8 (routed, SPEF)
+setup and hold slack per pair of clocks        full-1 to full-8 (routed, SPEF)
+port register skew, power, static IR drop      full-1, full-3 to full-8 (sign-off)
 throughput                                     +test=workload
 ============================================= =================================
 
