@@ -61,9 +61,10 @@ equivalence, gatesim, crossings, coverage and mutants, and the project's
 scan shift, four-state, views, Vt share, floorplan and feed point checks.
 
 The pending list is empty. What the reference run leaves thin is listed in
-its record: hold at FF has 3.0 ps of margin, and four clk_h leaves on a
-repair buffer of the tree net end at up to 415 ps with no delay buffer of
-their own, 3 ps inside the crossing limit at their worst pair.
+its record: hold at FF has 3.0 ps of margin, the worst crossing (76.9 ps)
+is 3 ps inside its limit, and four clk_h leaves on a repair buffer of the
+tree net end at up to 415 ps with no delay buffer of their own. No run has
+built every stage in one go from an empty folder at 68136fe.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
