@@ -24,12 +24,20 @@ SESSION = r"""
 foreach lib {LIBS} { read_liberty $lib }
 read_db {ODB}
 set ::clock_tree_built 1
-read_sdc {SDC}
+
+# The SPEF is read ahead of the SDC, so that the helper picks each interface's
+# reference register on the extracted wires, as sign-off and the hand-off SDC
+# do. Picked without wires, the clk_core reference of full-8 sat 15 ps ahead of
+# the mean at SS and took the hold of clk_div_sync from 15.9 to 1.0 ps.
 set spef "{SPEF}"
 if {$spef ne ""} {
   read_spef $spef
+  read_sdc {SDC}
   puts "PARASITICS spef"
 } else {
+  # The estimate gives clock nets their own RC only once the clocks exist, so
+  # here the SDC comes first and the port references are picked without wires.
+  read_sdc {SDC}
   # Global routes where the database has them, else the flow's estimate from
   # the tree onwards
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -56,22 +64,52 @@ dict for {clock pins} [::clock_arrival::latencies {}] {
 }
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 puts "CLOCKS $clocks"
+
+# CLOCK PAIRS
+# A pair's figure is its worst path end over every path group, the resets'
+# set_max_delay bound included, as timing_pairs.tcl counts it. The check type
+# is the endpoint's timing role, marked where a path delay exception sets the
+# bound, the endpoint is a macro pin or its cell passes a clock (a clock gate
+# or clock mux).
+proc check_type {end} {
+  set check [string map {" " _} [$end check_role]]
+  if {[$end is_path_delay]} { append check +path_delay }
+  set pin [$end pin]
+  if {[$pin is_top_level_port]} { return $check }
+  set instance [$pin instance]
+  if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} { append check +macro }
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[sta::pin_direction $other] eq "output" && [sta::is_clock $other]} {
+      append check +clock_driver
+      break
+    }
+  }
+  $pins finish
+  return $check
+}
+
 if {{PAIRS} == 1} {
   foreach from $clocks {
     foreach to $clocks {
       foreach delay {max min} {
         set count [expr {$from eq $to ? 1 : 1000000}]
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-          -group_path_count $count -endpoint_path_count 1]
-        set worst ""
-        foreach end $ends {
-          set slack [get_property $end slack]
-          if {$worst eq "" || $slack < $worst} { set worst $slack }
-          if {$from ne $to} {
+          -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+        if {$from ne $to} {
+          foreach end $ends {
             puts "CROSS $from $to [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
           }
         }
-        puts "SLACK $from $to $delay [expr {$worst eq "" ? "none" : $worst}]"
+        if {[llength $ends]} {
+          set end [lindex $ends 0]
+          set start [get_full_name [get_property $end startpoint]]
+          set finish [get_full_name [get_property $end endpoint]]
+          puts "SLACK $from $to $delay [get_property $end slack] [check_type $end] $start $finish"
+        } else {
+          puts "SLACK $from $to $delay none"
+        }
       }
     }
   }
@@ -170,7 +208,14 @@ def parse(output, log):
             elif line.startswith("CROSS "):
                 crossings.add((words[1], words[2], words[3].rsplit("/", 1)[0], words[4].rsplit("/", 1)[0]))
             elif line.startswith("SLACK "):
-                slacks[(words[1], words[2], words[3])] = None if words[4] == "none" else float(words[4]) * scale
+                # A pair's slack comes with its worst path: check type, startpoint and endpoint.
+                key = (words[1], words[2], words[3])
+                if words[4] == "none" and len(words) == 5:
+                    slacks[key] = None
+                elif len(words) == 8:
+                    slacks[key] = (float(words[4]) * scale, words[5], words[6], words[7])
+                else:
+                    raise ValueError(line)
             elif line.startswith("SLEW "):
                 slews[words[1]] = float(words[2]) * scale
         except (IndexError, ValueError):
@@ -322,14 +367,27 @@ def main():
                 if judged:
                     misses.extend(judge_clocks(mode, corner, sinks, rows))
 
-                for (start_clock, end_clock, delay), slack in sorted(slacks.items()):
+                clocks = re.search(r"^CLOCKS (.+)$", output, re.M)
+                if not clocks:
+                    fail(f"no clock list in {log}")
+                for start_clock in clocks.group(1).split():
+                    for end_clock in clocks.group(1).split():
+                        for delay in ("max", "min"):
+                            if (start_clock, end_clock, delay) not in slacks:
+                                fail(f"{log} gives no {delay} slack from {start_clock} to {end_clock}")
+
+                for (start_clock, end_clock, delay), worst in sorted(slacks.items()):
                     if start_clock == "scan_clk" or end_clock == "scan_clk":
                         continue
                     check = "setup" if delay == "max" else "hold"
-                    text = "no paths" if slack is None else f"{slack:.0f} ps"
-                    print(f"{check} {start_clock} to {end_clock}: {text}")
-                    if slack is not None and slack < 0 and (judged or check == "hold"):
-                        misses.append(f"{mode} {corner}: {check} slack {slack:.0f} ps from {start_clock} to {end_clock}")
+                    if worst is None:
+                        print(f"{check} {start_clock} to {end_clock}: no paths")
+                        continue
+                    slack, check_type, start, end = worst
+                    path = f"{check_type}, {start} to {end}"
+                    print(f"{check} {start_clock} to {end_clock}: {slack:.1f} ps ({path})")
+                    if slack < 0 and (judged or check == "hold"):
+                        misses.append(f"{mode} {corner}: {check} slack {slack:.1f} ps from {start_clock} to {end_clock} ({path})")
 
             limits = clock_slew_limits(sdc.read_text())
             if not limits:

@@ -28,11 +28,33 @@ if {$::env(MODE) eq "shift"} {
 read_sdc $::env(SDC_FILE)
 
 # WORST PATH OF EACH CLOCK PAIR
-# Slack is in the SDC's unit (ps). Each path group (the clock's own, and the
-# resets' bound) gives its worst path, and the least slack of them is kept. A
-# pair with no timed path gets an empty row.
+# Slack is in the SDC's unit (ps). A pair's figure is its worst path end over
+# every path group, the resets' set_max_delay bound included, as
+# scripts/clock_report.py counts it. The check type is the endpoint's timing
+# role, marked where a path delay exception sets the bound, the endpoint is a
+# macro pin or its cell passes a clock (a clock gate or clock mux). A pair
+# with no timed path gets an empty row.
+proc check_type {end} {
+  set check [string map {" " _} [$end check_role]]
+  if {[$end is_path_delay]} { append check +path_delay }
+  set pin [$end pin]
+  if {[$pin is_top_level_port]} { return $check }
+  set instance [$pin instance]
+  if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} { append check +macro }
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[sta::pin_direction $other] eq "output" && [sta::is_clock $other]} {
+      append check +clock_driver
+      break
+    }
+  }
+  $pins finish
+  return $check
+}
+
 set handle [open $::env(REPORT_FILE) w]
-puts $handle "mode,corner,launch,capture,check,slack_ps,startpoint,endpoint"
+puts $handle "mode,corner,launch,capture,check,slack_ps,startpoint,endpoint,check_type"
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 foreach launch $clocks {
   foreach capture $clocks {
@@ -43,9 +65,10 @@ foreach launch $clocks {
       if {[llength $paths]} {
         set path [lindex $paths 0]
         lappend row [format %.1f [get_property $path slack]] \
-          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+          [check_type $path]
       } else {
-        lappend row {} {} {}
+        lappend row {} {} {} {}
       }
       puts $handle [join $row ,]
     }
