@@ -155,68 +155,188 @@ next one to keep its buffers busy.
 Measured size
 ~~~~~~~~~~~~~
 
-The requirements estimate about 50,000 placed cells. The design measures
-68,453 cells after synthesis and 67,622 after placement at OPQ_DEPTH 4, with
-11,613 flops, in run full-5. The flow's synthesis is flat, so its netlist
-names the unit of each flop but not of the logic. ``make unit-cells`` runs
-the same synthesis with the hierarchy kept, which gives the split by unit.
-Its total is 7% above the flat one, since logic is not shared across unit
-boundaries there.
+The requirements estimated about 50,000 placed cells, and the unit table above
+is our first estimate (50,800 cells after synthesis at OPQ_DEPTH 8, 46,800 at
+depth 4). Both are kept as the estimates they were. The specified size is the
+measured size of the current RTL at OPQ_DEPTH 4, by unit in the table below.
+``make unit-cells`` runs the flow's synthesis with the hierarchy kept and gives
+73,389 cells. The flow's own synthesis is flat and gives 68,453 cells in run
+full-8, whose synthesis inputs are the current ones, or 68,441 without the 12
+macros as sign-off counts them. A flat netlist names the
+unit of each flop but not of the gates, so the split comes from the
+hierarchical run, whose total is 7% higher because logic is not shared across
+unit boundaries there.
 
-=========================== ======= ======== ======= ======
-unit                        planned measured flops   macros
-=========================== ======= ======== ======= ======
-clock_reset                 300     58       19      0
-ahb_regs                    4,000   3,281    459     0
-descriptor_engine           7,000   8,792    1,180   0
-descriptor_cache x4         800     620      132     4
-axi_master                  3,000   6,426    1,022   0
-scatter_gather              5,000   5,939    501     0
-host_fifo x2                2,000   5,825    1,038   0
-operation_queue x4          7,700   8,424    1,592   0
-cycle_generator x4          10,000  10,445   1,976   0
-page_buffer x4              3,000   12,692   2,068   8
-sector_framer               8,000   10,870   1,636   0
-top level                   \-      17       0       0
-total                       50,800  73,389   11,623  12
-=========================== ======= ======== ======= ======
+=========================== ============== ========= ======= ======
+unit                        first estimate specified flops   macros
+=========================== ============== ========= ======= ======
+clock_reset                 300            58        19      0
+ahb_regs                    4,000          3,281     459     0
+descriptor_engine           7,000          8,792     1,180   0
+descriptor_cache x4         800            620       132     4
+axi_master                  3,000          6,426     1,022   0
+scatter_gather              5,000          5,939     501     0
+host_fifo x2                2,000          5,825     1,038   0
+operation_queue x4          7,700          8,424     1,592   0
+cycle_generator x4          10,000         10,445    1,976   0
+page_buffer x4              3,000          12,692    2,068   8
+sector_framer               8,000          10,870    1,636   0
+top level                   \-             17        0       0
+total                       50,800         73,389    11,623  12
+=========================== ============== ========= ======= ======
 
-The planned column is at OPQ_DEPTH 8 and the measured one at 4, from ``make
-unit-cells`` on the RTL of run full-5. The flop column counts the ten clock
-gates too.
+The first estimate is at OPQ_DEPTH 8 and the specified size at 4. The flop
+column counts the ten clock gates, which sit in the units that they gate.
 
-The page buffers, host FIFOs and AXI master hold most of the excess. Every
-stored bit of a queue or crossing FIFO costs a flop and a hold multiplexer,
-because an ASAP7 flop has no enable, and the page buffers hold four crossing
-FIFOs each (job, grant, fill and drain). Nothing was taken out to reach the estimate, which stays in the
-README as the estimate.
+Most of the difference is stored bits. An ASAP7 flop has no enable, so every
+register that loads on an enable gets a hold multiplexer of two or three gates
+in front of its D pin, and 11,101 of the 11,603 flops in the flat netlist have
+one. A queue or crossing FIFO then costs about five cells per stored bit (the
+flop, its hold multiplexer and its share of the read select), where the first
+estimate allowed about 2.6 (1,000 cells for 384 bits). By unit:
 
-The clock tree and the hold buffers then take the design from 67,622 placed
-cells to 83,644 in the final netlist of run full-5, as below
-(scripts/cell_count.py, which groups the cells by the names that each flow
-step gives them).
+* ``page_buffer`` (+9,692). The estimate covered the SRAM wrappers, ownership
+  and the port select. The RTL also holds the crossing FIFOs between the cycle
+  generator on clk_q and the framer on clk_core: job (98 bits), grant, fill
+  (64 bits) and drain (65 bits), two entries each, with a one-bit queue of job
+  kinds beside the job FIFO. That is 458 stored bits per channel, and in
+  channel 0 the FIFOs take 2,411 of the unit's 3,173 cells.
+* ``host_fifo`` (+3,825). Each direction has four 128-bit entries, so the two
+  FIFOs store 1,024 bits at 5.6 cells per flop, with a part select on the
+  64-bit side.
+* ``axi_master`` (+3,426). Every AXI channel has a port register and a skid
+  register, as every port of the block has. For the two 128-bit data channels,
+  the two 60-bit address channels and the write strobes that is 784 flops, with
+  a select in front of each port register. The write tracking table adds
+  eight entries of 15 bits.
+* ``sector_framer`` (+2,870). Besides the eight-way select and the CRC-32 and
+  randomizer of each lane, the framer holds six FIFOs (transmit beats, receive
+  beats, jobs in flight, the schedule, host jobs and read results) with 942
+  stored bits, which take 5,167 of its cells. Each 64-bit randomizer takes 762
+  cells and each CRC-32 527.
+* ``descriptor_engine`` (+1,792). Beyond the estimate's function the RTL has
+  the second record of a failed data write from the design review, with write
+  and program error tags of two entries per channel, a held read result per
+  channel and a two-entry record queue with 59-bit addresses. Each channel also
+  keeps 16-bit AVAIL, RECORDS and taken counts with their adders.
+* ``operation_queue`` (+724, or +4,724 against the 3,700 that the estimate
+  gives at depth 4). An operation is 98 bits, so the four queues store 1,568
+  bits. At 5.3 cells per flop an entry costs about 2,100 cells across the four
+  channels, not 1,000.
+* ``scatter_gather`` (+939). Besides the byte alignment and strobes, the unit
+  cuts each run into bursts at 256-byte boundaries, with a 56-bit address
+  incrementer and a burst count in each direction, and keeps a four-entry job
+  queue for each direction.
+* ``cycle_generator`` (+445) is within 5% of the estimate.
+* ``ahb_regs`` (-719). AVAIL and RECORDS are kept in the descriptor engine and
+  only read through the register multiplexer, so the file holds 459 flops,
+  most of them in four 59-bit ring heads, four 32-bit timing registers, the
+  read data and the doorbell count.
+* ``descriptor_cache`` (-180). Only 33 bits of the first beat (control and
+  ROW) are registered. NEXT is followed from the read beat and never stored,
+  and the constant fields are tied.
+* ``clock_reset`` (-242). The clock gates are counted in the units that they
+  gate, so this unit holds only the divider, three clock muxes, three reset
+  synchronizers and the abort flops.
 
-=============================== ======= ===================================
-group                           cells   added by
-=============================== ======= ===================================
-logic                           51,019  synthesis
-flops and clock gates           11,613  synthesis
-ties and clock muxes            480     synthesis and floorplan
-port buffers                    1,230   floorplan
-repair buffers                  3,356   placement, global route and ECO
-clock tree                      1,986   clock tree
-hold buffers                    13,948  clock tree, global route and ECO
-SRAM macros                     12      \-
-total                           83,644
-=============================== ======= ===================================
+Nothing was padded or cut to meet either estimate.
 
-The hold buffers are far over the 3,433 to 7,785 planned above. Followed
-through their chains in the final netlist, 3,124 of them lead only to scan
-inputs, 1,056 to scan inputs and logic, 1,289 to flop data inputs and 8,125
-to logic alone. The flow repairs shift paths too, since it leaves the scan
-enable free. Why the logic paths take so many has not been traced yet.
-The final netlist of run full-8 has 81,782 cells, 11,853 of them hold
-buffers; the table above was not made again for it.
+Growth after synthesis
+^^^^^^^^^^^^^^^^^^^^^^
+
+Placement, the clock tree and the hold repair take run full-8 from 67,693
+placed cells to 81,794 in its final netlist, or 81,782 without the macros.
+scripts/cell_count.py groups the cells of a final netlist by the names that
+each flow step gives them. Run full-5 is given beside it.
+
+======================================= ======= ======= ================================
+group                                   full-5  full-8  added by
+======================================= ======= ======= ================================
+logic                                   51,019  51,019  synthesis
+flops and clock gates                   11,613  11,613  synthesis
+ties, clock muxes and scan port buffers 480     480     synthesis, floorplan, scan
+port buffers                            1,230   1,230   floorplan
+repair buffers                          3,356   3,442   placement, global route and ECO
+clock tree                              1,986   2,145   clock tree and ECO clock step
+hold buffers                            13,948  11,853  clock tree, global route and ECO
+SRAM macros                             12      12      \-
+total                                   83,644  81,794
+======================================= ======= ======= ================================
+
+The hold buffers are far over the 3,433 to 7,785 planned above.
+scripts/hold_chains.py follows each one forward through the hold, repair and
+port buffers after it to the pins where its chain ends, and names the driver
+of each chain. Logic means the input of a gate other than a flop or a macro.
+On the final databases of the two runs it gives the table below. Full-8's
+buffers form 8,746 chains, the longest of nine.
+
+======================================= ======= =======
+the hold buffer leads to                full-5  full-8
+======================================= ======= =======
+logic only                              7,506   6,176
+scan inputs only                        3,185   3,054
+flop data inputs only                   1,542   1,516
+scan inputs and logic                   1,056   782
+macro inputs only                       443     204
+macro inputs and logic                  207     112
+scan enable inputs                      9       9
+total                                   13,948  11,853
+======================================= ======= =======
+
+An earlier split of full-5 (3,124, 1,056, 1,289 and 8,125) was made without a
+script in the repository and is replaced by this one. The two agree only on the
+buffers that reach scan inputs and logic. The scan inputs are repaired at the
+functional clocks because the flow leaves the scan enable free.
+
+Of full-8's hold buffers, 10,827 were added by the repair of the clock tree
+stage, 690 at global route, 50 by the functional ECO step and 286 by the shift
+ECO step, and none was removed later (the same script with ``--stage`` on the
+run's 4_1_cts, 5_1_grt, 5_4_eco_clock, 5_4_eco_func and 5_4_eco databases).
+
+Hold buffers that lead to logic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We timed the worst hold path through every hold buffer of full-8 at FF in the
+functional mode with the scan enable free, as the flow repairs it. The session
+read 6_final.odb and 6_final.spef in OpenSTA and asked for the worst path
+through each buffer's output over every path group. This trace is not a
+script in the repository. For the 6,176 buffers that lead only to logic:
+
+* 4,338 are on paths between clocks: 1,666 from clk_core to clk_q, 1,481 from
+  clk_core to clk_h and 1,169 from clk_h to clk_q. Of these, 3,870 start at an
+  entry of a crossing FIFO and run through its read select into the receiving
+  register. The largest groups come from the page buffers' drain FIFOs into
+  the cycle generators (1,626), the operation queues (778), the host FIFO
+  toward the host (762) and the framer's host-job and read-result FIFOs (712).
+  Another 397 start at the NV-DDR3 timing registers of the AHB file and end in
+  the wait counters of the cycle generators. The repair placed the buffers
+  between the entry and the receiving register, ahead of and inside the read
+  select, which is why they lead to logic.
+* 1,838 are within one clock. Of these, 1,128 start at input ports and end in
+  the port and skid registers behind them (AXI read data 358, PHY read data
+  720), and 299 are on the loop of a flop through its own hold multiplexer.
+* None is on a shift path. The worst paths end on 5,760 D pins and 416 macro
+  inputs (336 of the descriptor caches and 80 of the page buffers).
+
+About half of these buffers are no longer needed at FF in the final database.
+For 3,093 of the 6,176, the worst path would meet hold without any hold buffer
+on it, taking each path alone and ignoring the change in load. The median
+slack of the worst path through a crossing buffer is 71 ps, and 2,643 of the
+4,338 pass that test. Of all 11,853 hold buffers, 1,018 have a flop's own hold
+loop as their worst path (299 leading to logic, 719 to the data input), and
+every one of those loops would meet hold without its buffers (median slack
+51 ps with them). A partial run at SS, on the first 783 buffers by name, found
+more slack than at FF on all but one.
+
+Why the repair at the clock tree stage added them is not traced. We timed 600
+of its buffers, drawn at random, on 4_1_cts.odb with the placement estimate at
+FF. There the crossing paths already had a median slack of 53 ps after the
+repair against its 10 ps margin, and the hold loops sat at that margin only
+when clock reconvergence pessimism is not removed (median 9 ps, against 46 ps
+with it). That session reports a worst hold slack of -31.8 ps at FF where the
+flow reported -16.3 ps after its repair, so it does not reproduce the repair's
+own view, and these two results are leads only. Removing buffers has not been
+tried, and any removal must be judged in both modes and at both corners.
 
 Clocks
 ------
