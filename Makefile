@@ -183,6 +183,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).lef \
   $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%_min.lib) $(VIEWS)/$(DESIGN)_instance.sdc \
   $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/reports/timing_$(mode)_%.csv)) \
   $(VIEWS)/reports/pins.csv $(VIEWS)/reports/clocks.csv
 
@@ -203,9 +204,22 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/final.done scripts/write_views.tcl constrain
 	VIEW=sdc VIEW_FILE=$@ SDC_FILE=$(CURDIR)/constraints/$(DESIGN)_$*.sdc LIB_FILES='$(LIB_FILES_slow)' $(VIEW_SETTINGS) \
 	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc
+# Each corner's session writes a max and a min model, whose port arcs come
+# from flat timing (scripts/model_arcs.tcl).
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc scripts/model_arcs.tcl
 	VIEW=liberty VIEW_FILE=$@ SDC_FILE=$< LIB_FILES='$(LIB_FILES_$*)' $(VIEW_SETTINGS) \
 	  $(OPENROAD) scripts/write_views.tcl > $(VIEW_WORK)/lib_$*.log 2>&1
+
+$(VIEWS)/$(DESIGN)_slow_min.lib: $(VIEWS)/$(DESIGN)_slow.lib
+	test -f $@
+
+$(VIEWS)/$(DESIGN)_fast_min.lib: $(VIEWS)/$(DESIGN)_fast.lib
+	test -f $@
+
+# The chip-level constraints of a model instance
+$(VIEWS)/$(DESIGN)_instance.sdc: constraints/$(DESIGN)_instance.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Every pin with its edge and position, and the table of the integration notes
 $(VIEWS)/reports/pins.csv: $(STAMPS)/final.done scripts/pin_table.py
@@ -225,7 +239,8 @@ $(VIEWS)/reports/clocks.csv: $(STAMPS)/final.done scripts/clock_report.py $(VIEW
 
 # The views are read back against the netlist by make signoff.
 VIEW_CHECK = --netlist $(VIEWS)/$(DESIGN).v --lef $(VIEWS)/$(DESIGN).lef \
-  $(VIEW_CORNERS:%=--liberty $(VIEWS)/$(DESIGN)_%.lib) $(VIEW_MODES:%=--sdc $(VIEWS)/$(DESIGN)_%.sdc) \
+  $(VIEW_CORNERS:%=--liberty $(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=--liberty $(VIEWS)/$(DESIGN)_%_min.lib) \
+  $(VIEW_MODES:%=--sdc $(VIEWS)/$(DESIGN)_%.sdc) \
   $(addprefix --cells ,$(LIB_FILES_slow)) --work $(VIEW_WORK)/check
 
 # Worst setup and hold slack of each ordered clock pair, from the hand-off SDCs
@@ -253,6 +268,9 @@ signoff: views layout-image
 	status=0; \
 	{ own=0; \
 	  python3 scripts/check_views.py $(VIEW_CHECK) || own=1; \
+	  FLOW_HOME=$(FLOW_HOME) python3 scripts/check_models.py --netlist $(VIEWS)/$(DESIGN).v \
+	    $(VIEW_CORNERS:%=--model %=$(VIEWS)/$(DESIGN)_%.lib) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	    --sdc $(VIEWS)/$(DESIGN)_func.sdc --work $(WORK_HOME)/check_models || own=1; \
 	  python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
 	    --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || own=1; \
 	  python3 scripts/four_state_sim.py --netlist $(RESULTS)/6_final.v --model $(MACRO_MODEL) \

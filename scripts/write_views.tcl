@@ -57,6 +57,18 @@ if {$view eq "liberty"} {
   puts $handle [join $kept \n]
   close $handle
   read_sdc $model_sdc
+
+  # Arcs of every signal port from flat timing, taken ahead of
+  # write_timing_model, which leaves the session's constraints changed. The
+  # load sweep ends with the SDC's loads set again.
+  source [file dirname [info script]]/model_arcs.tcl
+  set port_clocks [model_port_clocks $model_sdc]
+  set input_arcs [model_input_arcs $model_sdc $port_clocks]
+  set output_arcs [model_output_arcs $model_loads]
+  foreach line $kept {
+    if {[string match "set_load *" $line]} { eval $line }
+  }
+
   write_timing_model -library_name [file rootname [file tail $out]] -cell_name $::env(DESIGN_NAME) $out
 
   # Supply pins
@@ -78,10 +90,20 @@ if {$view eq "liberty"} {
     set text [string map [list $plain $supply] $text]
   }
   set text [string map [list $nominal "$nominal$maps"] $text]
-  regsub {comment\s*: "";} $text "comment : \"Written by scripts/write_views.tcl with write_timing_model from the final database\";" text
-  set handle [open $out w]
-  puts -nonewline $handle $text
-  close $handle
+
+  # A max and a min model
+  set library [file rootname [file tail $out]]
+  foreach {min_max file suffix} [list max $out "" min [file rootname $out]_min.lib _min] {
+    lassign [model_rewrite $text $input_arcs $output_arcs $min_max] model count
+    puts "model: $count signal pins with arcs in [file tail $file]"
+    regsub {^library \(\w+\)} $model "library ($library$suffix)" model
+    set comment "Written by scripts/write_views.tcl with write_timing_model from the final database,\
+ with every signal port's arcs from flat timing ($min_max delays of clock-to-output)"
+    regsub {comment\s*: "";} $model "comment : \"$comment\";" model
+    set handle [open $file w]
+    puts -nonewline $handle $model
+    close $handle
+  }
   exit
 }
 
