@@ -22,3 +22,12 @@ foreach {clock cycles} {clk_h 2 clk_q 4} {
   set_multicycle_path -setup -start $cycles -from $nfc_clock_pin -to [get_clocks $clock]
   set_multicycle_path -hold -start [expr {$cycles - 1}] -from $nfc_clock_pin -to [get_clocks $clock]
 }
+
+# DERATES
+# The models' arcs already hold the block's 5% OCV, at each check's worst
+# side and in a max and a min model, so the chip's own derates must not
+# touch the instance.
+foreach side {-early -late} {
+  set_timing_derate $side -cell_delay 1.0 [get_cells $nfc_instance]
+  set_timing_derate $side -cell_check 1.0 [get_cells $nfc_instance]
+}

@@ -196,6 +196,9 @@ def write_top_sdc(flat, path):
     # The models' arcs hold the block's clock tree, which a timer counts only
     # where the clock at the block's pin is propagated.
     lines.append("set_propagated_clock [get_clocks clk_core]")
+    # The chip's own OCV, which the instance constraints take off the model
+    lines.append("set_timing_derate -early 0.95 -cell_delay")
+    lines.append("set_timing_derate -late 1.05 -cell_delay")
     lines.append("set_load 5 [all_outputs]")
     for name, figures in sorted(flat.items()):
         for check, delay in (("setup", "max"), ("hold", "min")):
