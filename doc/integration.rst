@@ -182,12 +182,12 @@ storage to u_axi_master.m_axi_wdata[59]) and 66.4 ps between clk_core and
 clk_q (a channel 0 page buffer job FIFO pointer to its cycle generator),
 against the specification's 80 ps.
 
-The Liberty models describe the clk_core ports only (see Views). Their arcs are
-measured from the clk_core pin and already contain the block's insertion, so
-integration must not add it again. The pin carries min_clock_tree_path and
-max_clock_tree_path values (20 to 345 ps at SS). The low end is the divider
-flops beside the pin, not an interface register, so the tree at the top is
-balanced to the means above.
+The Liberty models time every port against the clk_core pin (see Views).
+Their arcs already contain the block's insertion, so the chip's clock must be
+propagated to the pin and the insertion must not be added again. The pin
+carries min_clock_tree_path and max_clock_tree_path values (20 to 345 ps at
+SS). The low end is the divider flops beside the pin, not an interface
+register, so the tree at the top is balanced to the means above.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -195,8 +195,8 @@ Divider alignment
 clk_div_sync is an input on clk_core with 400 ps of the 1,000 ps period
 outside the block and a minimum delay of 0, like the codec ports. Its register
 is on the balanced clk_core tree (330 ps at SS), and its input carries hold
-buffers, so the Liberty model gives it a setup of -203 ps and a hold of
-236 ps at SS (-136 ps and 153 ps at FF) for a rising input, both relative to
+buffers, so the Liberty models give it a setup of -183 ps and a hold of
+256 ps at SS (-123 ps and 166 ps at FF) for a rising input, both relative to
 the rising edge at the clk_core pin. A driver clocked from the same root
 with the insertion above meets the hold with room to spare.
 
@@ -224,8 +224,13 @@ Minimum delays are 0 ps. Every port is loaded with 5 fF and driven by a
 BUFx4_ASAP7_75t_L in the constraints.
 
 The table gives the worst slack of each ordered pair of clocks in functional
-mode, with extracted parasitics and 5% OCV. The endpoints are in
-``reports/timing_func_slow.csv`` and ``reports/timing_func_fast.csv``.
+mode, with extracted parasitics and 5% OCV. A pair's figure is the least
+slack of every check that the timer makes with the first clock launching and
+the second capturing: register and macro setup and hold, clock gating checks,
+recovery and removal, output delays and the resets' set_max_delay bound.
+Only unconstrained paths are left out. The endpoints and the kind of each
+worst check are in ``reports/timing_func_slow.csv`` and
+``reports/timing_func_fast.csv``, written from the hand-off SDC.
 
 .. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-8, written by scripts/timing_pairs.tcl.
 
@@ -244,7 +249,17 @@ clk_q    clk_q    827.6    16.3    898.3    4.6
 ======== ======== ======== ======= ======== =======
 
 All slacks are in ps. The worst setup at SS is 21.4 ps, from clk_q into
-clk_core, and the worst hold at FF is 3.0 ps, inside clk_h.
+clk_core, and the worst hold at FF is 3.0 ps, inside clk_h. The worst clk_q to
+clk_q setup is the rst_q_n bound, and the worst clk_core to clk_core hold is
+clk_div_sync into the divider's sync register.
+
+The clock report that ``make signoff`` prints uses the same definition on the
+project's SDC, which picks each interface's reference register again at each
+corner, as sign-off does. The hand-off SDC keeps the registers picked at SS.
+At SS the two reports agree on every pair. At FF, port paths in seven pairs
+differ by 1.6 to 4.0 ps, because the SS reference registers sit up to 3.6 ps
+away from the mean arrival at FF. Register and macro paths are the same in
+both.
 
 In shift mode the worst scan_clk hold in these reports is 16.3 ps at SS and
 3.0 ps at FF, as in sign-off. OpenSTA passes no clock through a clock gate
@@ -384,9 +399,11 @@ Views
 
 ``make views`` builds the hand-off into ``build/flow/views`` from the final
 database and the one SPEF that extraction gives, which serves both corners.
-``make signoff`` then reads the views back with ``scripts/check_views.py``.
-The LEF's and both models' pins must equal the netlist's ports, and each SDC
-must load on the netlist in OpenSTA with no message.
+``make signoff`` then reads the views back. ``scripts/check_views.py``
+requires the LEF's and every model's pins to equal the netlist's ports, and
+each SDC to load on the netlist in OpenSTA with no message.
+``scripts/check_models.py`` times the models in a chip-level session and
+compares every port with flat timing (see Timing models).
 
 ======================================== ====================================================
 file                                     contents
@@ -397,8 +414,11 @@ file                                     contents
 ``jihlava_nfc.spef``                     extracted parasitics of the final layout
 ``jihlava_nfc_func.sdc``                 functional mode constraints
 ``jihlava_nfc_shift.sdc``                shift mode constraints
-``jihlava_nfc_slow.lib``                 timing model at SS, 0.63 V, 100 C, functional mode
-``jihlava_nfc_fast.lib``                 timing model at FF, 0.77 V, 0 C, functional mode
+``jihlava_nfc_slow.lib``                 timing model at SS, 0.63 V, 100 C, late delays
+``jihlava_nfc_slow_min.lib``             timing model at SS, early delays
+``jihlava_nfc_fast.lib``                 timing model at FF, 0.77 V, 0 C, late delays
+``jihlava_nfc_fast_min.lib``             timing model at FF, early delays
+``jihlava_nfc_instance.sdc``             chip-level constraints of a model instance
 ``reports/timing_MODE_CORNER.csv``       worst setup and hold of each clock pair, endpoints
 ``reports/clocks.csv``                   insertion and skew per clock at SS and FF
 ``reports/clock_report.txt``             the clock report's full output with its misses
@@ -413,13 +433,94 @@ register's clock pin (``-reference_pin``), the register nearest the mean
 arrival of its clock at SS. A timer then takes that pin's arrival at whichever
 corner it runs.
 
-Each timing model is written in a session with only its own corner loaded,
-from the functional SDC without a driving cell on clk_core, since
-write_timing_model counts the clock pin's driver into every arc. OpenSTA's
-write_timing_model gives arcs only for the ports timed by clk_core (the codec
-streams, clk_div_sync, rst_core_n and the scan pins of the clk_core chains).
-The ports on clk_h and clk_q (AXI, AHB, irq and PHY), rst_h_n and rst_q_n
-appear as pins without arcs. Their timing at the chip is closed against the
-budgets above, or flat with the netlist and SPEF. write_timing_model also lists
-VDD and VSS as plain inputs, and ``scripts/write_views.tcl`` rewrites them as
-pg_pin groups so that the models' signal pins equal the netlist's ports.
+Timing models
+~~~~~~~~~~~~~
+
+The models describe the functional mode. Each corner has a model of late
+delays and one of early delays, since one Liberty table can't give a
+clock-to-output arc both its late and its early path. A chip-level OpenSTA
+session reads them as
+
+.. code-block:: tcl
+
+   read_liberty -max jihlava_nfc_slow.lib
+   read_liberty -min jihlava_nfc_slow_min.lib
+
+with the FF pair in the same way. Every arc is measured from the rising edge
+at the clk_core pin and holds the block's insertion and its 5% OCV:
+
+* each input used by the block has setup_rising and hold_rising arcs for a
+  rising and a falling input, the same in both models,
+* each output has a rising_edge arc with delay and transition tables over
+  load, late in the max model and early in the min model. The tables count
+  the block's own wire from its port buffer, so an output pin's capacitance
+  is 0.
+
+Each arc is set so that a chip timer that follows the rules below finds the
+port's slack of flat timing. OpenSTA's write_timing_model gives the outline
+of the models (pins, capacitances, clock tree paths), but it gives no arcs
+for ports whose clock is generated inside the block, and its arcs leave the
+SDC's derates out. The arcs are therefore taken from flat timing of the final
+netlist and SPEF by ``scripts/model_arcs.tcl``, in the session that writes
+each corner's models, without a driving cell on clk_core.
+
+Rules for the chip-level timer:
+
+#. clk_core must be a propagated clock at the block's pin. Where it is ideal,
+   OpenSTA takes the block's clock tree out of the arcs again.
+#. The chip's clk_h and clk_q are edge-aligned with clk_core at the block, as
+   the divider alignment makes them. A port on clk_h or clk_q is timed
+   against clk_core as a multicycle of 2 or 4 clk_core cycles for setup,
+   with hold at the edge that launched the data. The arcs refer to the
+   clk_core edge on which the block's divided clock rises.
+#. The chip's derates must not touch the instance, whose arcs already hold
+   the block's OCV.
+
+``jihlava_nfc_instance.sdc`` gives rules 2 and 3 as commands for an instance
+whose name is in ``nfc_instance``. It takes clk_h and clk_q to be the chip's
+names of the two divided clocks. The uncertainties are the chip's own, that
+is clk_core's at the block's inputs and the capturing clock's at its
+outputs.
+
+Ports without arcs say so in a comment of the model:
+
+=============================== ===================================================
+port                            why it has no arc
+=============================== ===================================================
+clk_core                        the clock, with its clock tree paths
+scan_clk                        test clock, cut off at the clock muxes in functional mode
+scan_mode, scan_en              held low in functional mode (shift mode is timed flat
+                                with the shift SDC)
+rst_core_n, rst_h_n, rst_q_n    asynchronous, released through a two-flop synchronizer
+                                in their domain, so no relation to a clock. The
+                                bound of one clk_core period from the pin is inside
+                                the block.
+38 inputs                       not used by the block (AHB HADDR[31:12] and [1:0],
+                                HBURST, HPROT, HSIZE, HTRANS[0], AXI BID, BRESP[0]
+                                and RRESP[0])
+33 outputs                      driven by a constant (AXI address bits [3:0], fixed
+                                burst, size and ID fields, one bit of each TX kind)
+=============================== ===================================================
+
+``make signoff`` checks the models with ``scripts/check_models.py``. For each
+corner it times the final netlist and SPEF flat with the hand-off SDC, then
+the max and min models alone in a top with the chip's view of the
+specification: clk_core propagated to the pin, clk_h and clk_q aligned with
+it, the 3% and 10 ps uncertainties, a 5% derate and the instance constraints.
+Each port gets the same arrival and required time outside the block as in
+flat timing, that is its budget counted from its reference register. The
+check fails on a model that does not load without a message, on a port with
+a flat path but no arc, and on a port whose setup or hold slack from the
+models differs from flat timing by more than 2 ps. The setup and hold arcs
+are exact by construction; the clock-to-output tables are read between two
+of their loads at the constraints' 5 fF.
+
+========================= ============ ======== ===============================
+model                     port checks  misses   model minus flat slack, ps
+========================= ============ ======== ===============================
+full-8, SS                2,516        0        -1.0 to +0.9
+full-8, FF                2,516        0        -0.5 to +0.7
+release 1.1, SS           292          2,517    no arcs on 1,112 ports, and the
+                                                clk_core ports +18 to +56
+                                                (optimistic)
+========================= ============ ======== ===============================

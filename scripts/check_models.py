@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from clock_report import flow_libraries
+
 # A port's slack from its model at the top may fall short of flat timing by at
 # most PESSIMISM_PS and may exceed it by at most OPTIMISM_PS. The models' setup
 # and hold arcs are exact, and their clock-to-output tables are read between
@@ -39,21 +41,6 @@ NO_ARCS = {
 def fail(message):
     print(f"FAIL: {message}")
     sys.exit(1)
-
-
-def flow_libraries(config, corner):
-    variable = f"{corner.upper()}_LIB_FILES"
-    result = subprocess.run(["make", "--no-print-directory", "-C", os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                             f"DESIGN_CONFIG={config.resolve()}", f"print-{variable}"],
-                            capture_output=True, text=True)
-    match = re.search(rf"^{variable}: (.+)$", result.stdout, re.M)
-    if result.returncode != 0 or not match:
-        fail(f"the flow gives no {variable} for {config}")
-    libraries = match.group(1).split()
-    for library in libraries:
-        if not Path(library).is_file():
-            fail(f"Liberty file {library} does not exist")
-    return libraries
 
 
 # NETLIST PORTS
@@ -293,6 +280,7 @@ def main():
         for path in (model, model_min):
             if not path.is_file():
                 fail(f"model {path} does not exist")
+        os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
         libraries = flow_libraries(arguments.config, corner)
 
         if corner in flat_reports:

@@ -68,27 +68,8 @@ puts "CLOCKS $clocks"
 # CLOCK PAIRS
 # A pair's figure is its worst path end over every path group, the resets'
 # set_max_delay bound included, as timing_pairs.tcl counts it. The check type
-# is the endpoint's timing role, marked where a path delay exception sets the
-# bound, the endpoint is a macro pin or its cell passes a clock (a clock gate
-# or clock mux).
-proc check_type {end} {
-  set check [string map {" " _} [$end check_role]]
-  if {[$end is_path_delay]} { append check +path_delay }
-  set pin [$end pin]
-  if {[$pin is_top_level_port]} { return $check }
-  set instance [$pin instance]
-  if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} { append check +macro }
-  set pins [$instance pin_iterator]
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[sta::pin_direction $other] eq "output" && [sta::is_clock $other]} {
-      append check +clock_driver
-      break
-    }
-  }
-  $pins finish
-  return $check
-}
+# comes from scripts/check_type.tcl.
+source {CHECK_TYPE}
 
 if {{PAIRS} == 1} {
   foreach from $clocks {
@@ -166,6 +147,7 @@ def clock_slew_limits(sdc_text):
 def run_session(odb, sdc, spef, libraries, pairs, log):
     script = SESSION.replace("{LIBS}", "{" + " ".join(libraries) + "}").replace("{ODB}", str(odb))
     script = script.replace("{SDC}", str(sdc)).replace("{SPEF}", str(spef or "")).replace("{PAIRS}", "1" if pairs else "0")
+    script = script.replace("{CHECK_TYPE}", str(Path(__file__).resolve().parent / "check_type.tcl"))
     log.with_suffix(".tcl").write_text(script)
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(log.with_suffix(".tcl"))],
                             capture_output=True, text=True)

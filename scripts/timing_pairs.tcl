@@ -30,28 +30,9 @@ read_sdc $::env(SDC_FILE)
 # WORST PATH OF EACH CLOCK PAIR
 # Slack is in the SDC's unit (ps). A pair's figure is its worst path end over
 # every path group, the resets' set_max_delay bound included, as
-# scripts/clock_report.py counts it. The check type is the endpoint's timing
-# role, marked where a path delay exception sets the bound, the endpoint is a
-# macro pin or its cell passes a clock (a clock gate or clock mux). A pair
-# with no timed path gets an empty row.
-proc check_type {end} {
-  set check [string map {" " _} [$end check_role]]
-  if {[$end is_path_delay]} { append check +path_delay }
-  set pin [$end pin]
-  if {[$pin is_top_level_port]} { return $check }
-  set instance [$pin instance]
-  if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} { append check +macro }
-  set pins [$instance pin_iterator]
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[sta::pin_direction $other] eq "output" && [sta::is_clock $other]} {
-      append check +clock_driver
-      break
-    }
-  }
-  $pins finish
-  return $check
-}
+# scripts/clock_report.py counts it, with the check type of
+# scripts/check_type.tcl. A pair with no timed path gets an empty row.
+source [file dirname [info script]]/check_type.tcl
 
 set handle [open $::env(REPORT_FILE) w]
 puts $handle "mode,corner,launch,capture,check,slack_ps,startpoint,endpoint,check_type"

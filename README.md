@@ -136,8 +136,8 @@ scripts/check_floorplan.py.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `skew`, `final` | ORFS stages in build/flow, each saving its database; `eco` trims the clock leaves on the extracted routed wires, then repairs slew, capacitance and hold in both modes and routes the design again; `skew` swaps clock buffer flavors where a leaf still ends late or on a crossing over its aim, keeping each swap only where no mode and corner loses slack under its floor |
 | `make layout-image` | the routed picture of cells, clock tree, macros and pins from the final database |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, both mode SDCs written from the final database, the pin table and the clock and timing reports for integration, in build/flow/views |
-| `make signoff` | every stage, the views, the whole `signoff run` and beside it the project's own checks: the views read back, scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points (`SIGNOFF_ARGS=--record` for a reference run) |
+| `make views` | GDS, LEF, Liberty (a max and a min model at SS and at FF, every port's arcs from flat timing), netlist, SPEF, both mode SDCs written from the final database, the chip-level constraints of a model instance, the pin table and the clock and timing reports for integration, in build/flow/views |
+| `make signoff` | every stage, the views, the whole `signoff run` and beside it the project's own checks: the views read back, the timing models against flat timing, scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points (`SIGNOFF_ARGS=--record` for a reference run) |
 | `make unit-cells` | cells and flops by unit, from the flow's synthesis with the hierarchy kept |
 | `make power-sources` | the sign-off feed points, generated from the bump pattern and the grid |
 | `make model` | the Murphi models of the descriptor protocol |
@@ -151,10 +151,10 @@ A stage is redone when the content of its inputs changes.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench and its models |
-| constraints/ | SDC of the func and shift modes |
+| constraints/ | SDC of the func and shift modes, and the chip-level constraints of a model instance |
 | flow/ | ORFS configuration, hooks, floorplan, grid, scan insertion, clock tree, ECO |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| scripts/ | the project's own checks and reports (scan shift, four-state, floorplan, clocks, Vt share, feed points, views, cell counts) |
+| scripts/ | the project's own checks and reports (scan shift, four-state, floorplan, clocks, Vt share, feed points, views, timing models, cell counts, hold chains) |
 | model/ | Python reference model and the Murphi models |
 | doc/ | plan, interface, units, design review, protocol models, integration notes |
 | runs/ | run table and records |
