@@ -269,7 +269,7 @@ signoff: views layout-image
 	{ own=0; \
 	  python3 scripts/check_views.py $(VIEW_CHECK) || own=1; \
 	  FLOW_HOME=$(FLOW_HOME) python3 scripts/check_models.py --netlist $(VIEWS)/$(DESIGN).v \
-	    $(VIEW_CORNERS:%=--model %=$(VIEWS)/$(DESIGN)_%.lib) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	    $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 	    --sdc $(VIEWS)/$(DESIGN)_func.sdc --work $(WORK_HOME)/check_models || own=1; \
 	  python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv \
 	    --model $(MACRO_MODEL) --work $(WORK_HOME)/scan_shift || own=1; \
