@@ -117,7 +117,7 @@ runs/release_1_0.rst) was not signed off.
 
 The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with
-the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+the ASAP7 platform, Yosys with read_slang, OpenROAD, OpenSTA (sta), Verilator, Icarus Verilog,
 KLayout and Python 3 with pytest. `make model` also needs the Debian package
 rumur.
 
