@@ -476,6 +476,11 @@ Rules for the chip-level timer:
 #. The chip's derates must not touch the instance, whose arcs already hold
    the block's OCV.
 
+Liberty can describe the divided clocks as generated_clock groups on internal
+pins. The installed OpenSTA reads such a group without a message but creates
+no clock from it, and arcs on the internal pin are then untimed, so the
+models carry none and the divided clocks enter through rule 2.
+
 ``jihlava_nfc_instance.sdc`` gives rules 2 and 3 as commands for an instance
 whose name is in ``nfc_instance``. It takes clk_h and clk_q to be the chip's
 names of the two divided clocks. The uncertainties are the chip's own, that
