@@ -8,8 +8,9 @@ streams on the east edge. These notes give what the chip must provide around
 it to place and time the block. The ports and registers are specified in the
 Jihlava-NFC interface, and the floorplan and budgets in the Jihlava-NFC plan.
 
-Figures below come from run full-8 (the flow of commit 68136fe, release
-1.1), which gives SIGNOFF PASS. The views are rebuilt from whichever run is
+Figures below come from run full-9 (release 1.2, the flow of commit
+a748a8e built in one go, the views and sign-off at f9d669b), which gives
+SIGNOFF PASS. Its databases equal those of run full-8 (release 1.1). The views are rebuilt from whichever run is
 handed over, and its figures replace these.
 
 Outline and pins
@@ -27,7 +28,7 @@ running south to north. The pin placer mixes the bits of an interface's ports
 within the interface's region, so extents of one interface overlap. The
 position of every pin is in ``reports/pins.csv`` of the views.
 
-.. Printed by scripts/pin_table.py from the final database of run full-8.
+.. Printed by scripts/pin_table.py from the final database of run full-9.
 
 ===== ======= ====== ==== ======================= =====
 edge  from um to um  pins port                    layer
@@ -164,7 +165,7 @@ must therefore be balanced to the same root so that their clock arrives with
 the mean insertion below. The limits at SS are 300 to 350 ps for clk_core and
 360 to 420 ps for clk_h and clk_q, measured from the clk_core pin.
 
-.. From reports/clocks.csv of run full-8, written by scripts/clock_report.py.
+.. From reports/clocks.csv of run full-9, written by scripts/clock_report.py.
 
 ======== ====== ============ ========= =========== ============ ========= ===========
 clock    sinks  SS earliest  SS mean   SS latest   FF earliest  FF mean   FF latest
@@ -232,7 +233,7 @@ Only unconstrained paths are left out. The endpoints and the kind of each
 worst check are in ``reports/timing_func_slow.csv`` and
 ``reports/timing_func_fast.csv``, written from the hand-off SDC.
 
-.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-8, written by scripts/timing_pairs.tcl.
+.. From reports/timing_func_slow.csv and timing_func_fast.csv of run full-9, written by scripts/timing_pairs.tcl.
 
 ======== ======== ======== ======= ======== =======
 launch   capture  SS setup SS hold FF setup FF hold
@@ -347,7 +348,7 @@ share of the drop, and the chip's own drop from the bumps to the feed points
 adds to it, so the chip's share must be budgeted with this level's figures.
 
 ========================= ==============
-item                      run full-8
+item                      run full-9
 ========================= ==============
 power at workload         87.0 mW
 static drop, VDD          1.25% (7.9 mV)
@@ -366,7 +367,7 @@ ports carry 8.0 GB/s each way, so the block sustains 6.4 GB/s at any queue
 depth. That figure is the block's capacity at the NAND rate. A real PHY also
 spends bus time on command, address and status cycles and on the waits tWB,
 tADL, tWHR and tRR, so the bandwidth seen at the chip is lower. The sustained
-workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-8,
+workload (+test=workload) measured 7,174 MB/s in the sign-off of run full-9,
 and the run in which all four channels start programs in the same cycle
 (+test=lane_rate +then=worst_start) measured 7,891 MB/s.
 
@@ -523,8 +524,8 @@ of their loads at the constraints' 5 fF.
 ========================= ============ ======== ===============================
 model                     port checks  misses   model minus flat slack, ps
 ========================= ============ ======== ===============================
-full-8, SS                2,516        0        -1.0 to +0.9
-full-8, FF                2,516        0        -0.5 to +0.7
+full-9, SS                2,516        0        -1.0 to +0.9
+full-9, FF                2,516        0        -0.5 to +0.7
 release 1.1, SS           292          2,517    no arcs on 1,112 ports, and the
                                                 clk_core ports +18 to +56
                                                 (optimistic)

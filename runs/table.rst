@@ -29,6 +29,7 @@ cts-9a     01f286a global route    +0.4      0          met         0        \- 
 cts-9b     01f286a global route    +1.4      0          met         0        \-    \-      cts_9.rst (trial script, not kept)
 full-7     722438b sign-off        +21.4     0          -0.07       0        0     10,724  full_7.rst (ECO clock step on full-6's routes)
 full-8     68136fe sign-off        +21.4     0          +3.0        0        0     10,724  full_8.rst (skew stage, SIGNOFF PASS)
+full-9     f9d669b sign-off        +21.4     0          +3.0        0        0     10,724  full_9.rst (one go from empty, flow a748a8e)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered

@@ -12,7 +12,7 @@ macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final database of run full-8 without its wires:
+The picture shows the final database of run full-9 without its wires:
 standard cells in grey, clock tree cells in green, the clock root (the
 clk_core port buffer, the divider and the clock muxes) in red, the SRAM
 macros in blue and the pins in orange on the die edge. The eight page buffers
@@ -22,85 +22,82 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-The design is signed off. The reference run is full-8 (runs/full_8.rst):
-`make signoff SIGNOFF_ARGS=--record` at commit 68136fe gives SIGNOFF PASS
-(27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record
-are not applicable in the clone), and every one of the project's own checks
-passes, the clock report among them. The run was made in full-6's clean
-clone with its build folder kept: make redid only the stages whose inputs'
-content had changed since full-6 (the ECO ran in full-7 at inputs equal to
-68136fe's, and the skew stage, the final stage, the views and the sign-off
-in full-8). In the working checkout, with the recorded figures and the empty
-pending list, `signoff run --only lock` passes.
+The design is signed off. The reference run is full-9 (runs/full_9.rst). A
+fresh clone of commit a748a8e, with an empty build folder, built every stage
+of the flow in one go in 4 h 25 min. The clone then moved to commit f9d669b,
+which changes only views, checks and documents, and `make signoff
+SIGNOFF_ARGS=--record` there gives SIGNOFF PASS (28 checks pass, the lock
+among them; frozen, antenna, rebuilt, levels, faults and record have nothing
+to judge). All eight of the project's own checks pass. The run repeats
+full-8 exactly: the ECO and skew reports, the final netlist and DEF are
+byte-identical, and 93 of sign-off's 94 figures are equal (the other is the
+RTL simulations' wall time).
 
-Closed in full-8, against full-6:
+The ECO starts with a clock step on the routed database and its extracted
+wires (flow/eco_clock.tcl), because the tree script balances the leaves on
+the placement estimate while the router takes two clk_h wires round channel
+2's and channel 3's page buffers. A last stage after the ECO (flow/skew.tcl)
+swaps clock buffer flavors, which share one layout, where a leaf still ends
+late or a crossing is over its aim, and repairs the last hold misses at FF
+the same way. The Jihlava-NFC plan (section Crossing aims) gives the rules.
 
-- clk_h's insertion window: 370 to 415 ps (371 to 442 in full-6), and with
-  it the crossing skew between clk_core and clk_h: 76.9 ps (112.3),
-- clock slew: every clock pin within 60 ps at TT (27.5 ps worst; one pin at
-  74.3 ps in full-6).
+The hand-off now has timing models for every port: a max and a min model at
+SS and at FF, whose arcs scripts/model_arcs.tcl takes from flat timing, and
+chip-level constraints for the divided-clock ports
+(constraints/jihlava_nfc_instance.sdc). `make signoff` compares the models
+with flat timing port by port (scripts/check_models.py): 2,516 setup and hold
+checks a corner, all within -1.0 to +0.9 ps in full-9. The Jihlava-NFC
+integration notes (section Timing models) give the rules for a chip timer.
 
-The tree script balances the leaves on the placement estimate, which draws
-each wire straight, while the router took two clk_h wires round channel 2's
-and channel 3's page buffers. The ECO therefore starts with a clock step on
-the routed database and its extracted wires (flow/eco_clock.tcl): late
-leaves lose delay buffers of their own chains, crossings over their aim are
-closed from the other end by the clk_core leaf's flavor, and a clock pin
-with a slow edge gets a buffer of its own. A last stage after the ECO
-(flow/skew.tcl) closes what the ECO's routes moved, without routing, by
-swapping cells between flavors, which share one layout; it also repaired
-three scan inputs that the ECO's last route had left at -0.1 to 1.5 ps of
-hold at FF. The Jihlava-NFC plan (section Crossing aims) gives the rules.
+The pending list holds one row, a fault of the installed timer:
+OpenSTA's write_timing_model writes no arcs for the ports on clk_h and clk_q,
+whose clocks are generated inside the block, and writes its arcs without the
+SDC's derates, so release 1.1's models timed only the clk_core ports and read
+them 18 to 56 ps better than flat timing at SS. scripts/model_arcs.tcl stands
+in for its arcs and scripts/check_models.py checks the result.
 
-Also met, as in full-6: clk_core's window (304 to 349 ps) and clk_q's (364
-to 396 ps), the skew within each clock (45, 44 and 33 ps), the clk_q
-crossing (66 ps), setup in both modes at every corner (+21.4 ps at SS),
-hold at every corner (+3.0 ps at FF in both modes), data slew, the frozen
-outline, the rtl check, DRC, LVS, routing, static IR drop, power,
-equivalence, gatesim, crossings, coverage and mutants, and the project's
-scan shift, four-state, views, Vt share, floorplan and feed point checks.
-
-The pending list is empty. What the reference run leaves thin is listed in
-its record: hold at FF has 3.0 ps of margin, the worst crossing (76.9 ps)
-is 3 ps inside its limit, and four clk_h leaves on a repair buffer of the
-tree net end at up to 415 ps with no delay buffer of their own. No run has
-built every stage in one go from an empty folder at 68136fe.
+What the reference run leaves thin: hold at FF has 3.0 ps of margin, the
+worst crossing (76.9 ps) is 3 ps inside its limit, and four clk_h leaves on a
+repair buffer of the tree net end at up to 415 ps with no delay buffer of
+their own.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
-reasons, listed in that section. Commits after 68136fe change only documents,
-run records, the recorded figures and the pending list.
+reasons, listed in that section. No flow input has changed since 68136fe;
+later commits change views, checks, documents, run records and the pending
+list.
 
 ## Targets
 
-Figures are from run full-8 (commit 68136fe) unless the row says otherwise.
+Figures are from run full-9 (flow of commit a748a8e, sign-off at f9d669b) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +21.4 ps worst over both modes and all corners | full-8 |
-| hold | met at every corner | +3.0 ps at FF in functional and in shift mode | full-8 |
-| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-8 |
-| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-8 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-8 |
-| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) | full-8 |
-| clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-8 |
-| data slew | 320 ps at SS | 0 pins over | full-8 |
-| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-8 |
-| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-8 |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-8 |
-| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-8 |
-| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-8 (bench) |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +21.4 ps worst over both modes and all corners | full-9 |
+| hold | met at every corner | +3.0 ps at FF in functional and in shift mode | full-9 |
+| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-9 |
+| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-9 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-9 |
+| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) | full-9 |
+| clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-9 |
+| data slew | 320 ps at SS | 0 pins over | full-9 |
+| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-9 |
+| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-9 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-9 |
+| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-9 |
+| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-9 (bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
 | read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
-| size | about 50,000 placed cells (estimate), 12 macros | 68,441 synthesized (sign-off's count), 81,782 final (11,853 of them hold buffers), 12 macros | full-8 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-8 |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-8 |
-| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-8 |
+| size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 73,389 (hierarchical synthesis), 12 macros | 68,441 synthesized (sign-off's count), 81,782 final (11,853 of them hold buffers), 12 macros | full-9 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-9 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-9 |
+| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-9 |
+| timing models | every port, agreeing with flat timing | 2,516 port checks a corner within -1.0 to +0.9 ps (SS) and -0.5 to +0.7 ps (FF) | full-9 |
 
 Figures of all runs are in runs/table.rst. The cell count is over the
 requirements' estimate because an ASAP7 flop has no enable, so every stored
 bit of the queues and crossing FIFOs costs a flop and a hold multiplexer, and
-the tree and hold repair add about 13,000 cells (run full-8). The Jihlava-NFC plan
+the tree and hold repair add about 13,000 cells (run full-9). The Jihlava-NFC plan
 (section Measured size) gives the cells by unit and by flow step, and lists
 the three surviving mutants (section Verification).
 
