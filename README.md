@@ -103,12 +103,17 @@ the three surviving mutants (section Verification).
 
 ## Release
 
-Release 1.1 is commit 52179a5, as built by run full-8 and judged by
-`signoff run --release`, which gives SIGNOFF PASS (runs/release_1_1.rst
-lists the commands, verdicts and the views with their checksums). The
-Jihlava-NFC integration notes give its pin table, insertion, timing by clock
-pair, supply figures and views. Release 1.0 (commit 6d54426, run full-5,
-runs/release_1_0.rst) was not signed off.
+Release 1.2 is commit f9d669b, as built by run full-9 and judged by
+`signoff run --release`, which gives SIGNOFF PASS (runs/release_1_2.rst
+lists the commands, verdicts and the views with their checksums). Against
+release 1.1 it adds timing models for every port, a max and a min model a
+corner, with the chip-level constraints of a model instance, and the check
+of the models against flat timing. The Jihlava-NFC integration notes give
+its pin table, insertion, timing by clock pair, timing models, supply
+figures and views. Release 1.1 (commit 52179a5, run full-8,
+runs/release_1_1.rst) has the same databases and models for the clk_core
+ports only. Release 1.0 (commit 6d54426, run full-5, runs/release_1_0.rst)
+was not signed off.
 
 ## Tools
 
