@@ -926,9 +926,9 @@ figure                                        run record
 cells by unit, flop counts, cell area          synth-1
 placed cells, utilization                      place-1, place-2
 hold buffers at the tree and global route     cts-2, full-1
-insertion and skew per clock and at crossings  full-1 to full-8 (routed, SPEF)
-setup and hold slack per pair of clocks        full-1 to full-8 (routed, SPEF)
-port register skew, power, static IR drop      full-1, full-3 to full-8 (sign-off)
+insertion and skew per clock and at crossings  full-1 to full-9 (routed, SPEF)
+setup and hold slack per pair of clocks        full-1 to full-9 (routed, SPEF)
+port register skew, power, static IR drop      full-1, full-3 to full-9 (sign-off)
 throughput                                     +test=workload
 ============================================= =================================
 
