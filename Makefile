@@ -6,6 +6,8 @@ DESIGN := jihlava_nfc
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/base
 STAMPS := $(WORK_HOME)/stamps
+ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/base
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -20,7 +22,8 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/jihlava_nfc_func.sdc fl
 FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/checks.tcl \
   $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
-CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl
+CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl flow/scan/reorder.tcl flow/repair.tcl \
+  $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 SKEW_INPUTS := flow/skew.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
@@ -33,7 +36,7 @@ all: final
 # rewritten only then, so its date follows the content.
 $(STAMPS)/%.inputs: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(ORFS_SETTINGS) $(DONT_USE_CELLS)'; } > $@.new
+	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(strip $(ORFS_SETTINGS) $(DONT_USE_CELLS) $(SETTINGS_$*))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_synth = $(SYNTH_INPUTS)
@@ -72,10 +75,28 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 	touch $@
 
+# The tree stage builds the tree only, and keeps it as 4_1_cts_tree.odb.
+# Timing is then repaired one mode and one corner a session (flow/repair.tcl):
+# setup and hold at SS, hold at FF in both modes, and setup at SS again with
+# the hold buffers in place. The last database becomes 4_1_cts.odb.
+REPAIR := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl
+
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
-	rm -f $@
-	$(ORFS) do-cts
+	rm -f $@ $(ECO_LOGS)/4_2_repair_*.log
+	$(ORFS) do-4_1_cts
+	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_1_cts_tree.odb
+	$(REPAIR) RUN_LOG_NAME_STEM=4_2_repair_func_slow REPAIR_MODE=func CORNERS=slow REPAIR_SETUP=1 \
+	  REPAIR_INPUT=4_1_cts_tree.odb REPAIR_OUTPUT=4_2_repair_func_slow.odb
+	$(REPAIR) RUN_LOG_NAME_STEM=4_2_repair_func_fast REPAIR_MODE=func CORNERS=fast REPAIR_SETUP=0 \
+	  REPAIR_INPUT=4_2_repair_func_slow.odb REPAIR_OUTPUT=4_2_repair_func_fast.odb
+	$(REPAIR) RUN_LOG_NAME_STEM=4_2_repair_shift_fast REPAIR_MODE=shift CORNERS=fast REPAIR_SETUP=0 \
+	  REPAIR_INPUT=4_2_repair_func_fast.odb REPAIR_OUTPUT=4_2_repair_shift_fast.odb
+	$(REPAIR) RUN_LOG_NAME_STEM=4_2_repair_setup_slow REPAIR_MODE=func CORNERS=slow REPAIR_SETUP=1 \
+	  REPAIR_INPUT=4_2_repair_shift_fast.odb REPAIR_OUTPUT=4_1_cts.odb
+	cd $(ECO_LOGS) && grep -h '^REPAIR' 4_2_repair_func_slow.log 4_2_repair_func_fast.log \
+	  4_2_repair_shift_fast.log 4_2_repair_setup_slow.log > $(ECO_REPORTS)/4_2_repair.rpt
+	$(ORFS) do-4_cts
 	touch $@
 
 # From the tree on, the port delays have reference pins behind the clock
@@ -83,10 +104,14 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 # returns there (run route-1). The project's own reports cover timing.
 POST_TREE_SETTINGS := SKIP_REPORT_METRICS=1
 
+# Global routing repairs setup and hold at SS alone, for the reason given in
+# flow/repair.tcl. Hold at FF is repaired next on extracted wires, in the ECO.
+SETTINGS_route := $(POST_TREE_SETTINGS) CORNERS=slow
+
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	rm -f $@
-	$(ORFS) do-route $(POST_TREE_SETTINGS)
+	$(ORFS) do-route $(SETTINGS_route)
 	touch $@
 
 # The ECO repairs the routed database on its extracted wires: first the clock
@@ -96,8 +121,6 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 # repaired database replaces 5_route.odb, which the final stage reads.
 # Figures before and after, one mode and corner a session, go to 5_4_eco.rpt.
 ECO := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(POST_TREE_SETTINGS)
-ECO_LOGS := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
-ECO_REPORTS := $(WORK_HOME)/reports/asap7/$(DESIGN)/base
 
 define eco_figures
 for mode in func shift; do \
@@ -119,14 +142,16 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_clock ECO_STEP=extract ECO_INPUT=5_4_eco_clock.odb \
 	  ECO_SPEF=5_4_eco_clock.spef
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_INPUT=5_4_eco_clock.odb \
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_slow ECO_STEP=func CORNERS=slow ECO_INPUT=5_4_eco_clock.odb \
+	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco_func_slow.odb
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func CORNERS=fast ECO_INPUT=5_4_eco_func_slow.odb \
 	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco_func.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift CORNERS=fast ECO_INPUT=5_4_eco_func.odb \
 	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_STEP=extract ECO_INPUT=5_4_eco.odb \
 	  ECO_SPEF=5_4_eco.spef
 	$(call eco_figures,after,5_4_eco.odb,5_4_eco.spef)
-	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
+	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock.log 5_4_eco_func_slow.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
 	  > $(ECO_REPORTS)/5_4_eco.rpt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -12,7 +12,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # SDC_FILE is unset after synthesis, so the hooks read the constraints by this name.
 export FUNC_SDC_FILE = $(SDC_FILE)
 
-# The flow times the scan enable as a port, so shift paths get hold repair.
+# Up to the clock tree the scan enable is left free, which has no effect on
+# placement, since its setup paths are false and hold is not repaired there.
+# From the tree on, every session holds it as sign-off does and repairs the
+# shift mode in a session of its own.
 export SCAN_ENABLE_FREE = 1
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -24,8 +27,8 @@ export NUM_CORES = 8
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 
 # CORNERS
-# Synthesis maps at the slow corner. Every later stage loads both corners, so
-# hold is repaired at the fast one.
+# Synthesis maps at the slow corner. Placement and the tree load both corners.
+# Timing is repaired with one corner loaded (flow/repair.tcl).
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -17,17 +17,23 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CLOCK_LEAF_SPAN = 30
 export CLOCK_LEAF_FANOUT = 20
 
-# Port budgets count from the built tree, so timing is repaired in the hook
-# after the constraints are read again.
+# Port budgets count from the built tree, so timing is repaired after the
+# hook has read the constraints again, in sessions of flow/repair.tcl.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
 
 # REPAIR MARGINS
-# The constraints already hold 10 ps of hold uncertainty. The flow adds 10 ps
-# for the difference between its estimate and sign-off's extraction. At 20 ps
-# nearly every scan input took a buffer (10,058 of 11,599 in run cts-2), since
-# a scan flop's clock-to-output at FF is about 25 ps.
-export HOLD_SLACK_MARGIN = 10
+# The constraints already hold 10 ps of hold uncertainty. The margins below
+# cover the difference between the placement estimate and sign-off's
+# extraction. On run full-9's routed database (5_3_fillcell) at FF, of the
+# 9,323 endpoints whose estimated hold slack was under 20 ps, 95% read at most
+# 2.2 ps and 98% at most 4.4 ps worse once extracted (scripts/hold_estimate.py).
+# At SS only 4 endpoints were under 20 ps. The few that the margin misses are
+# repaired on extracted wires in the ECO. Runs up to full-9 repaired with
+# 10 ps in sessions that loaded both corners.
+export HOLD_SLACK_MARGIN_fast = 5
+export HOLD_SLACK_MARGIN_slow = 5
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # The repair after global routing fixes slew 15% inside Liberty's limit. At no

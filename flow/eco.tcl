@@ -27,43 +27,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# CLOCK GATES IN SHIFT MODE
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# so with the scan enable held the registers behind the clock gates go
-# untimed, and the mean arrival that the port budgets count from leaves them
-# out. Sign-off times them: on run full-5 the PHY inputs into the cycle
-# generators' port registers missed hold in shift mode at FF by up to 9.3 ps,
-# unseen here. In a shift-mode session each gate's test enable leaves the scan
-# enable's net while the constraints are read and the repair runs, so the
-# clock passes the gate as it does at sign-off. The pins are joined again
-# before the database is written.
-proc free_gate_test_enables {} {
-  set freed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm SE]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        utl::error FLW 9011 "the test enable of [$inst getName] is unconnected"
-      }
-      $iterm disconnect
-      lappend freed [list $iterm $net]
-    }
-  }
-  if {![llength $freed]} {
-    utl::error FLW 9012 "no clock gate found to time in shift mode"
-  }
-  puts "ECO $::env(ECO_STEP): [llength $freed] clock gate test enables left free"
-  return $freed
-}
-
-proc join_gate_test_enables {freed} {
-  foreach pair $freed {
-    lassign $pair iterm net
-    $iterm connect $net
-  }
-}
-
 set mode [expr {$step in {func shift} ? $step : $::env(ECO_MODE)}]
 set freed {}
 if {$mode eq "shift"} {
@@ -71,12 +34,10 @@ if {$mode eq "shift"} {
 }
 
 # CONSTRAINTS
-# The figures are taken as sign-off times each mode, with the scan enable held
-# by case analysis. The functional repair leaves it free, as the flow does.
+# Figures and repairs take each mode as sign-off times it, with the scan
+# enable held by case analysis.
 set ::clock_tree_built 1
-if {$step eq "report"} {
-  set ::env(SCAN_ENABLE_FREE) 0
-}
+set ::env(SCAN_ENABLE_FREE) 0
 set sdc [file join [file dirname $::env(FUNC_SDC_FILE)] jihlava_nfc_$mode.sdc]
 read_sdc_checked $sdc
 
@@ -117,8 +78,15 @@ foreach inst [$block getInsts] {
 # Margins count on extracted wires, which sign-off reads too. The setup margin
 # keeps the hold buffers off paths that are close at SS. The hold margin covers
 # the detailed route of the whole design below, which moves slack by a few ps.
+# The functional step runs once a corner (see flow/repair.tcl), slew and
+# capacitance at SS.
 if {$step eq "func"} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {[llength $::env(CORNERS)] != 1} {
+    utl::error FLW 9031 "the functional ECO step loads one corner, not '$::env(CORNERS)'"
+  }
+  if {$::env(CORNERS) eq "slow"} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+  }
   repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 }
 

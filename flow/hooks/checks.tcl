@@ -118,3 +118,40 @@ proc fail_on_unconnected_supplies {} {
     }
   }
 }
+
+# CLOCK GATES IN SHIFT MODE
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# so with the scan enable held the registers behind the clock gates go
+# untimed, and the mean arrival that the port budgets count from leaves them
+# out. Sign-off times them: on run full-5 the PHY inputs into the cycle
+# generators' port registers missed hold in shift mode at FF by up to 9.3 ps,
+# unseen here. In a shift-mode session each gate's test enable leaves the scan
+# enable's net while the constraints are read and the repair runs, so the
+# clock passes the gate as it does at sign-off. The pins are joined again
+# before the database is written.
+proc free_gate_test_enables {} {
+  set freed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm SE]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 9011 "the test enable of [$inst getName] is unconnected"
+      }
+      $iterm disconnect
+      lappend freed [list $iterm $net]
+    }
+  }
+  if {![llength $freed]} {
+    utl::error FLW 9012 "no clock gate found to time in shift mode"
+  }
+  puts "[llength $freed] clock gate test enables left free"
+  return $freed
+}
+
+proc join_gate_test_enables {freed} {
+  foreach pair $freed {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
+}
