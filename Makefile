@@ -29,7 +29,7 @@ ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl $(HOOKS)/checks.tcl constraints/ji
 SKEW_INPUTS := flow/skew.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
-.PHONY: all synth floorplan place cts route eco skew final layout-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
+.PHONY: all synth floorplan place cts route eco skew final layout-image hold-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
 all: final
 
 # A stage runs again only when the hash of its inputs changes. The hash file is
@@ -192,6 +192,13 @@ layout-image: $(STAMPS)/final.done
 	  openroad -exit -no_init flow/layout_dump.tcl > $(WORK_HOME)/logs/layout_dump.log
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(WORK_HOME)/layout_shapes.txt \
 	  $(WORK_HOME)/layout.png
+
+# The same picture with every hold buffer marked in red
+hold-image: $(STAMPS)/final.done
+	ODB=$(RESULTS)/6_final.odb SHAPES=$(WORK_HOME)/hold_shapes.txt MARK_HOLD=1 \
+	  openroad -exit -no_init flow/layout_dump.tcl > $(WORK_HOME)/logs/hold_dump.log
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(WORK_HOME)/hold_shapes.txt \
+	  $(WORK_HOME)/hold_map.png
 
 # HAND-OFF VIEWS
 # Built from the final database and its one extracted SPEF, into views/ of the

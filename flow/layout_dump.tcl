@@ -1,5 +1,7 @@
-# The picture's shapes, one per line, in um: DIE, MACRO, CELL, CLOCK, ROOT, PIN.
+# The picture's shapes, one per line, in um: DIE, MACRO, CELL, CLOCK, ROOT, PIN,
+# and HOLD for the hold buffers where MARK_HOLD is 1.
 read_db $::env(ODB)
+set mark_hold [expr {[info exists ::env(MARK_HOLD)] && $::env(MARK_HOLD)}]
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set out [open $::env(SHAPES) w]
@@ -24,6 +26,8 @@ foreach inst [$block getInsts] {
   set kind CELL
   if {[$master isBlock]} {
     set kind MACRO
+  } elseif {$mark_hold && [regexp {^hold\d} $name]} {
+    set kind HOLD
   } elseif {[string match clkroot* $name] || [string match u_clock_reset.u_mux* $name]
             || [string match u_clock_reset.u_divider* $name]} {
     set kind ROOT

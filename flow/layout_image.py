@@ -19,6 +19,7 @@ style = {
     "MACRO": (3, 0x7090d0, 0x304880, 0, 0.0),
     "PIN": (4, 0xe0a000, 0xe0a000, 0, 1.2),
     "ROOT": (5, 0xd02020, 0xd02020, 0, 3.0),
+    "HOLD": (6, 0xe03030, 0xe03030, 0, 0.2),
 }
 layers = {kind: layout.layer(number, 0) for kind, (number, *_rest) in style.items()}
 
@@ -47,7 +48,7 @@ for kind in ("DIE", "CELL", "MACRO", "PIN", "ROOT"):
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for kind in ("CELL", "MACRO", "CLOCK", "PIN", "ROOT", "DIE"):
+for kind in ("CELL", "MACRO", "CLOCK", "HOLD", "PIN", "ROOT", "DIE"):
     number, fill, frame, dither, _grow = style[kind]
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"
