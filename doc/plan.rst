@@ -293,50 +293,111 @@ stage, 690 at global route, 50 by the functional ECO step and 286 by the shift
 ECO step, and none was removed later (the same script with ``--stage`` on the
 run's 4_1_cts, 5_1_grt, 5_4_eco_clock, 5_4_eco_func and 5_4_eco databases).
 
-Hold buffers that lead to logic
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Hold buffers by class
+^^^^^^^^^^^^^^^^^^^^^
 
-We timed the worst hold path through every hold buffer of full-8 at FF in the
-functional mode with the scan enable free, as the flow repairs it. The session
-read 6_final.odb and 6_final.spef in OpenSTA and asked for the worst path
-through each buffer's output over every path group. This trace is not a
-script in the repository. For the 6,176 buffers that lead only to logic:
+scripts/hold_trace.tcl times the worst hold path through every hold buffer,
+one mode and one corner a session, and scripts/hold_classes.py classes each
+buffer by its worst functional path at FF. A buffer counts as still needed
+where that path would miss hold in some mode at FF or SS with the delay of
+every hold buffer on it taken off. This is a first-order test, since the
+change in load and wire is ignored. The repair column is the slack that the
+tree stage's repair saw at the buffer's endpoint, on 4_1_cts.odb with every
+hold buffer removed again. Full-9's final database (6_final.odb and its
+SPEF) gives these classes, the largest first, ps as medians:
 
-* 4,338 are on paths between clocks: 1,666 from clk_core to clk_q, 1,481 from
-  clk_core to clk_h and 1,169 from clk_h to clk_q. Of these, 3,870 start at an
-  entry of a crossing FIFO and run through its read select into the receiving
-  register. The largest groups come from the page buffers' drain FIFOs into
-  the cycle generators (1,626), the operation queues (778), the host FIFO
-  toward the host (762) and the framer's host-job and read-result FIFOs (712).
-  Another 397 start at the NV-DDR3 timing registers of the AHB file and end in
-  the wait counters of the cycle generators. The repair placed the buffers
-  between the entry and the receiving register, ahead of and inside the read
-  select, which is why they lead to logic.
-* 1,838 are within one clock. Of these, 1,128 start at input ports and end in
-  the port and skid registers behind them (AXI read data 358, PHY read data
-  720), and 299 are on the loop of a flop through its own hold multiplexer.
-* None is on a shift path. The worst paths end on 5,760 D pins and 416 macro
-  inputs (336 of the descriptor caches and 80 of the page buffers).
+================================================ ======= ====== ====== ======= ========
+class (launch to capture, endpoint, path)        buffers needed FF     no buf  repair
+================================================ ======= ====== ====== ======= ========
+clk_h to clk_h, scan input, scan hop             1,626   515    20.6   3.9     <10
+clk_core to clk_q, data, crossing FIFO entry     1,615   908    73.2   -2.0    <0
+clk_core to clk_h, data, crossing FIFO entry     1,490   803    68.0   -1.1    <0
+clk_q to clk_q, data, input port                 1,064   1,059  28.3   -31.8   <0
+clk_q to clk_q, scan input, scan hop             1,014   418    21.7   1.7     <10
+clk_core to clk_core, scan input, scan hop       1,005   408    20.6   2.8     <10
+clk_h to clk_q, data, crossing FIFO entry        859     0      73.3   39.5    <0
+clk_h to clk_h, SRAM input                       736     650    24.0   -23.1   <0
+clk_q to clk_q, data, hold loop                  481     0      51.6   39.8    <0
+clk_h to clk_h, data, input port                 452     452    26.7   -27.8   <0
+clk_h to clk_h, data, hold loop                  397     0      48.6   35.1    <0
+clk_h to clk_q, data, other crossing             397     0      70.7   12.1    <0
+clk_core to clk_core, data, input port           257     256    25.0   -24.8   <0
+clk_core to clk_core, data, hold loop            140     0      58.0   43.9    10-100
+clk_core to clk_core, SRAM input                 87      55     21.5   -4.2    <0
+11 smaller classes                               233     90
+all                                              11,853  5,614  31.2   1.2
+================================================ ======= ====== ====== ======= ========
 
-About half of these buffers are no longer needed at FF in the final database.
-For 3,093 of the 6,176, the worst path would meet hold without any hold buffer
-on it, taking each path alone and ignoring the change in load. The median
-slack of the worst path through a crossing buffer is 71 ps, and 2,643 of the
-4,338 pass that test. Of all 11,853 hold buffers, 1,018 have a flop's own hold
-loop as their worst path (299 leading to logic, 719 to the data input), and
-every one of those loops would meet hold without its buffers (median slack
-51 ps with them). A partial run at SS, on the first 783 buffers by name, found
-more slack than at FF on all but one.
+FF is the worst functional slack through the buffer at FF, and "no buf" the
+slack of that path at its worst view without the hold buffers' delay. The
+smaller classes include 9 buffers on the scan_en port's paths into SE pins,
+which no sign-off mode times, and the 76 on scan hops from the scan_in
+ports. About half of the buffers are not needed. Every hold loop (1,018) and
+every path from clk_h to clk_q (1,256) meets hold without its buffers, and
+the crossing FIFO entries carry a median of about 74 ps of hold-buffer delay
+where a few ps would do. The input ports and the SRAM inputs need almost all
+of theirs, mostly in the shift mode for the PHY inputs.
 
-Why the repair at the clock tree stage added them is not traced. We timed 600
-of its buffers, drawn at random, on 4_1_cts.odb with the placement estimate at
-FF. There the crossing paths already had a median slack of 53 ps after the
-repair against its 10 ps margin, and the hold loops sat at that margin only
-when clock reconvergence pessimism is not removed (median 9 ps, against 46 ps
-with it). That session reports a worst hold slack of -31.8 ps at FF where the
-flow reported -16.3 ps after its repair, so it does not reproduce the repair's
-own view, and these two results are leads only. Removing buffers has not been
-tried, and any removal must be judged in both modes and at both corners.
+The crossing registers sit apart by construction. The divided clocks pass
+the divider flop and a clock mux before their trees, so at FF their capture
+registers sit 30.5 ps (clk_h) and 30.4 ps (clk_q) after the clk_core
+registers that launch into them (medians; every one of the 3,170 buffered
+crossings with both registers timed is captured later). Between clk_h and
+clk_q the skew is about -2 ps. Those paths run from the operation queues'
+FIFO entries into the cycle generators' job registers (859) and from the
+AHB file's NV-DDR3 timing registers into the wait counters (397).
+
+Why the repair added them
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage repaired timing in the session that built the tree, with both
+corners loaded. There OpenSTA gives each divided clock one latency up to its
+clock mux at both corners, the fast corner's early arrival and the slow
+corner's late one. On full-9's 4_1_cts.odb the mean clk_h sink reads
+272.6 ps at FF with both corners loaded and 249.3 ps with the fast corner
+alone (375.0 against 395.2 ps at SS), and clk_core reads the same either way.
+Hold at FF takes the capture clock's late arrival, which read about 47 ps
+late, so every hold path into clk_h or clk_q read that much short, the paths
+from clk_h into clk_q among them. With
+both corners loaded the worst hold slack after the repair is -16.5 ps at FF
+(the flow's own report said -16.3 ps), and with the fast corner alone it is
++3.7 ps. The repair also read the functional constraints with the scan
+enable free, so it timed paths from the scan_en port into SE pins that no
+sign-off mode has, and it used a 10 ps margin over the constraints' 10 ps of
+uncertainty. With the tree stage's buffers removed, 5,251 endpoints were
+under 10 ps at FF in the repair's view and 4,297 with the fast corner alone
+and the enable held; the difference lies almost wholly on the crossings
+(run record cts-10).
+
+An earlier trace that read -31.8 ps on the same database had loaded the fast
+corner alone but left the clock wires at the platform's estimate of
+51 ohm/um. With the flow's M5 setting restored it reads +3.7 ps.
+
+The scan hops come from the chain order. The chains were stitched by
+location at global placement, before the tree existed, and most hops passed
+from one clock leaf to another, 1,566 of them into a flop clocked more than
+1 ps later.
+
+Repair as sign-off times it
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From the tree on, every repair session loads one corner and reads one mode's
+constraints with the scan enable held, as sign-off does:
+
+* the tree stage builds the tree and reorders each scan chain by leaf, the
+  flops of one leaf together and the latest first (flow/scan/reorder.tcl),
+* flow/repair.tcl repairs setup and hold at SS, hold at FF in the functional
+  mode, hold at FF in the shift mode, and setup and hold at SS again,
+* global routing repairs at SS alone,
+* the ECO's functional step runs once at SS and once at FF, ahead of its
+  shift step.
+
+The margin is 5 ps at both corners. On full-9's routed database, of the
+9,323 endpoints whose hold at FF the placement estimate put under 20 ps, 98%
+read at most 4.4 ps worse once extracted (scripts/endpoint_slack.tcl and
+scripts/hold_estimate.py). The rest are repaired on extracted wires in the
+ECO. On full-9's placement the tree stage then added 2,610 hold buffers,
+where full-9's had added 10,827 (run record cts-10).
 
 Clocks
 ------
@@ -467,6 +528,15 @@ in clk_q (5th to 95th percentile). The last root pad also lands up to 10 ps
 past its aim. The aims in the script are the routed aims above, moved by the
 mean offsets of full-4 (24 ps for the latest clk_core sink, 2 ps and 4 ps for
 the earliest clk_h and clk_q sinks).
+
+The tree script measures in the tree stage's session, which loads both
+corners. There each divided clock's early arrival up to its clock mux is
+the fast corner's at SS too, so the mean of early and late reads about 20 ps
+early for clk_h and clk_q (run record cts-10).
+The small offsets of the divided clocks hold that error too: the placement
+estimate reads about 20 ps late against routed wires, as clk_core's 24 ps
+shows, and the two cancel. The aims stay as they are while the tree is
+built in that session.
 
 Leaf clusters are held to 30 um of span (half perimeter of the sinks' box)
 and 20 sinks, with each leaf buffer at the center of its sinks. The one leaf

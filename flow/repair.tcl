@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] hooks checks.tcl]
 
 # Timing repair after the clock tree, one mode and one corner a session, as
 # sign-off times them. With both corners loaded, OpenSTA gives each divided
-# clock the other corner's latency up to its divider: on run full-9's tree,
+# clock one latency up to its clock mux at both corners, the fast corner's
+# early arrival and the slow corner's late one: on run full-9's tree,
 # clk_h's mean sink read 272.6 ps at FF against 249.3 ps with the fast corner
 # alone, and 375.0 against 395.2 ps at SS. The repair there saw hold misses
 # on every path from clk_core into the divided clocks that no corner has.

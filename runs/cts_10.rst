@@ -23,10 +23,15 @@ clk_h       375.0        395.2        272.6        249.3
 clk_q       374.2        394.9        271.0        247.2
 =========== ============ ============ ============ ============
 
-With both corners loaded, OpenSTA gives each divided clock the other
-corner's latency up to its divider. At FF the divided clocks read 23 ps late,
-so every hold path from clk_core into them read 23 ps short, and the paths
-between clk_h and clk_q read short too. Sign-off times one corner at a time.
+With both corners loaded, OpenSTA gives each divided clock one latency up to
+its clock mux at both corners: the fast corner's early arrival and the slow
+corner's late one (clk_h's mux output reads 55.9 ps early and 111.2 ps late at
+FF, against 55.9 and 64.5 ps with the fast corner alone). The mean of early
+and late therefore reads 23 ps late at FF and 20 ps early at SS. Hold at FF
+takes the capture clock's late arrival, so every hold path into clk_h or
+clk_q, from clk_core or from the other divided clock, read about 47 ps short
+(wait_adl[5] of a cycle generator: -43 ps with both corners, +6.7 ps with the
+fast corner alone). Sign-off times one corner at a time.
 
 * Both corners loaded, as the flow did: worst hold at FF -16.5 ps after the
   repair (the flow's log says -16.27 ps).
