@@ -30,12 +30,15 @@ cts-9b     01f286a global route    +1.4      0          met         0        \- 
 full-7     722438b sign-off        +21.4     0          -0.07       0        0     10,724  full_7.rst (ECO clock step on full-6's routes)
 full-8     68136fe sign-off        +21.4     0          +3.0        0        0     10,724  full_8.rst (skew stage, SIGNOFF PASS)
 full-9     f9d669b sign-off        +21.4     0          +3.0        0        0     10,724  full_9.rst (one go from empty, flow a748a8e)
+cts-10a    253754e global route    +0.6      0          +4.6        0        \-    \-      cts_10.rst (no scan reorder, on full-9's placement)
+cts-10b    253754e clock tree      +7.1      0          +4.9        \-       \-    \-      cts_10.rst (scan reorder, repair only)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered
 clock pairs; hold is before repair, which the clock tree stage does. From the
 clock tree on, slack is the flow's own figure after repair, with both corners
 loaded and propagated clocks, and "met" means that hold repair met its 20 ps
-margin everywhere. From full-1 on, slack, hold and DRC are sign-off's on the
+margin everywhere. From cts-10 on, the flow's figures come from sessions of
+one corner each (setup at SS, hold at FF, placement estimate). From full-1 on, slack, hold and DRC are sign-off's on the
 routed layout (worst over both modes and all corners), area is sign-off's cell
 area, and DRC counts the deck's judged violations.

@@ -38,7 +38,7 @@ reason = "asynchronous reset inputs, each released through its own reset synchro
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the 16 chains are stitched after global placement and reordered by clock leaf after the tree"
 
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # The interface fixes these fields (Jihlava-NFC interface, AXI4 master,
