@@ -121,9 +121,9 @@ def read_trace(path):
 
 def read_repair(path):
     settings, rows = read_trace_file(path, STRIP_HEADER)
-    if settings["strip"] != "1" or settings["mode"] != "func" or settings["scan_free"] != "1" \
+    if settings["strip"] != "1" or settings["mode"] != "func" \
             or settings["spef"] or "fast" not in settings["corners"]:
-        raise ClassError(f"{path}: not the tree stage's repair view (stripped, func with the scan enable free, "
+        raise ClassError(f"{path}: not a repair view of the tree stage (stripped, func, "
                          "placement parasitics, fast corner loaded)")
     limit = number(settings["slack_max"], f"{path}:1")
     slacks = {}
@@ -400,8 +400,10 @@ def main():
     print("delay of every hold buffer on it is taken off, and 'unbuf' is the median of that slack at its worst")
     print("view. This is first order: the change in load and wire is ignored. The repair columns count the")
     print(f"slack at the buffer's endpoint with every hold buffer removed from {repair_settings['db']}, placement")
-    print("parasitics, both corners loaded, the func SDC with the scan enable free, at FF, which is the tree")
-    print(f"stage's own repair view ('none': no path under {limit:g} ps there). The buffers added at global route")
+    corners = "both corners" if len(repair_settings["corners"]) > 1 else "the fast corner alone"
+    enable = "free" if repair_settings["scan_free"] == "1" else "held"
+    print(f"parasitics, {corners} loaded, the func SDC with the scan enable {enable}, at FF, as the tree")
+    print(f"stage repaired ('none': no path under {limit:g} ps there). The buffers added at global route")
     print("and by the ECO were placed against other views.")
     print()
 

@@ -105,6 +105,22 @@ def test_trace_with_free_scan_enable_fails(tmp_path):
     assert "the scan enable was left free" in output
 
 
+def test_repair_view_on_extracted_wires_fails(tmp_path):
+    work = copy_cases(tmp_path / "extracted")
+    edit(work / "repair.csv", "spef= ", "spef=6_final.spef ")
+    code, output = run(work)
+    assert code == 1
+    assert "not a repair view of the tree stage" in output
+
+
+def test_repair_view_with_the_enable_held_is_named(tmp_path):
+    work = copy_cases(tmp_path / "held")
+    edit(work / "repair.csv", "scan_free=1", "scan_free=0")
+    code, output = run(work)
+    assert code == 0, output
+    assert "both corners loaded, the func SDC with the scan enable held" in output
+
+
 @pytest.mark.parametrize("settings, message", [
     ({"TRACE_MODE": "scan"}, "TRACE_MODE must be func or shift, not 'scan'"),
     ({"TRACE_STRIP": "yes"}, "TRACE_STRIP must be 0 or 1, not 'yes'"),
