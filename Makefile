@@ -139,7 +139,10 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	  ECO_SPEF=5_3_fillcell.spef
 	$(call eco_figures,before,5_3_fillcell.odb,5_3_fillcell.spef)
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STEP=clock ECO_MODE=func CORNERS=slow \
-	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb \
+	  || { grep -q 'DRT-1231' $(ECO_LOGS)/5_4_eco_clock.log && \
+	       $(ECO) RUN_LOG_NAME_STEM=5_4_eco_clock_all ECO_STEP=clock ECO_MODE=func CORNERS=slow ECO_REROUTE_ALL=1 \
+	         ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb; }
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_clock ECO_STEP=extract ECO_INPUT=5_4_eco_clock.odb \
 	  ECO_SPEF=5_4_eco_clock.spef
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_slow ECO_STEP=func CORNERS=slow ECO_INPUT=5_4_eco_clock.odb \
@@ -151,7 +154,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_STEP=extract ECO_INPUT=5_4_eco.odb \
 	  ECO_SPEF=5_4_eco.spef
 	$(call eco_figures,after,5_4_eco.odb,5_4_eco.spef)
-	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock.log 5_4_eco_func_slow.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
+	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock*.log 5_4_eco_func_slow.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
 	  > $(ECO_REPORTS)/5_4_eco.rpt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -78,14 +78,20 @@ foreach inst [$block getInsts] {
 # Margins count on extracted wires, which sign-off reads too. The setup margin
 # keeps the hold buffers off paths that are close at SS. The hold margin covers
 # the detailed route of the whole design below, which moves slack by a few ps.
-# The functional step runs once a corner (see flow/repair.tcl), slew and
-# capacitance at SS.
+# The functional step runs once a corner (see flow/repair.tcl), slew,
+# capacitance and setup at SS. The tree and global route repair setup to no
+# margin on estimated wires, and the routed figure then falls anywhere within
+# about 10 ps of it (+12.6 ps in run full-9, +2.3 ps in run full-10, at the
+# same endpoint). Setup is repaired here on the extracted wires to 25 ps, so
+# that the hold buffers and the last route keep sign-off's figure over 21 ps.
+# Hold buffers stay, since this session cannot see the fast corner's hold.
 if {$step eq "func"} {
   if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 9031 "the functional ECO step loads one corner, not '$::env(CORNERS)'"
   }
   if {$::env(CORNERS) eq "slow"} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -verbose
   }
   repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 }
@@ -144,8 +150,11 @@ foreach inst $changed {
 # scan enable pin of a flop that no change touched, first with only the
 # changed nets unrouted and then with every net of the cells beside them too.
 # Before the last detailed route every wire goes, and the router takes the
-# whole design again along the kept guides.
-if {$step eq "shift"} {
+# whole design again along the kept guides. The clock step stopped the same
+# way in run full-10, 15 minutes into its route, and the Makefile then runs
+# it again with ECO_REROUTE_ALL set.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+if {$step eq "shift" || $reroute_all} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
