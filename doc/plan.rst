@@ -397,7 +397,22 @@ The margin is 5 ps at both corners. On full-9's routed database, of the
 read at most 4.4 ps worse once extracted (scripts/endpoint_slack.tcl and
 scripts/hold_estimate.py). The rest are repaired on extracted wires in the
 ECO. On full-9's placement the tree stage then added 2,610 hold buffers,
-where full-9's had added 10,827 (run record cts-10).
+where full-9's had added 10,827 (run record cts-10). The scan reorder alone
+took the buffers that lead to scan inputs from 1,517 to 238 at global route,
+for 16 mm more of scan links (44.6 mm in all).
+
+Run full-10 took this flow through detailed routing with 2,611 hold buffers,
+no overflow and no route violation (run record full-10). Two faults showed in
+its ECO and are fixed in the flow, but no run has taken the fixes to
+sign-off yet:
+
+* setup at SS was +2.3 ps on the routed database. The tree and global route
+  repair setup to no margin on estimated wires, and full-9 had reached
+  +21.4 ps only because its clock step made five clk_core leaves later. The
+  ECO's slow session now repairs setup to 25 ps on the extracted wires.
+* the clock step's incremental route stopped with DRT-1231 on a pin that no
+  change touched. The step now runs again with every wire routed afresh when
+  that happens.
 
 Clocks
 ------

@@ -1,0 +1,121 @@
+full-10: one-corner hold repair and scan reorder, stopped in the ECO
+=====================================================================
+
+A clean clone of commit 253754e ran ``make final`` from the tree stage on,
+with build/ a link to a folder under /var/cache that held full-9's synthesis,
+floorplan and placement databases. Those stages' inputs are equal to
+full-9's except for comments (flow/config.mk) and the shared check procs
+(flow/hooks/checks.tcl), so their databases were kept by hand: the stamps were
+written again and the stages were not run.
+
+============================ ======== ======== ========================================
+stage                        start    time     result
+============================ ======== ======== ========================================
+clock tree and scan reorder  02:31    22 min   tree as full-9's, 1,566 to 400 late hops
+repair, four sessions        02:53    4 min    2,610 hold buffers
+global route (SS alone)      02:57    8 min    no overflow, 1 hold buffer
+detailed route               03:05    78 min   0 violations
+ECO, before figures          04:24    4 min    see below
+ECO clock step               04:28    24 min   stopped with DRT-1231
+============================ ======== ======== ========================================
+
+Tree stage
+----------
+
+The tree came out as full-9's (same insertion at every step of the tree
+script's log). The scan reorder kept every chain's flops:
+
+::
+
+  scan reorder: 16 chains, links 28318 to 44560 um, hops into a later flop 1566 to 400
+
+The repair sessions (4_2_repair.rpt):
+
+::
+
+  REPAIR func slow: before -46.7 ps setup, -66.3 ps hold
+  REPAIR func slow: 592 cells added, after 7.1 ps setup, 4.9 ps hold
+  REPAIR func fast: before 221.5 ps setup, -26.9 ps hold
+  REPAIR func fast: 2018 cells added, after 221.5 ps setup, 4.9 ps hold
+  REPAIR shift fast: before 672.2 ps setup, 2.5 ps hold
+  REPAIR shift fast: 9 cells added, after 672.2 ps setup, 5.1 ps hold
+  REPAIR func slow: 0 cells added, after 7.1 ps setup, 8.3 ps hold
+
+The first session's 592 cells are 583 hold buffers and 9 setup buffers and
+resizes. scripts/hold_chains.py counts 2,611 hold buffers on the global-routed
+database, against 11,517 in full-9 at the same stage and 3,864 in cts-10a
+(the same flow without the reorder):
+
+======================================= ======= =======
+the hold buffer leads to                cts-10a full-10
+======================================= ======= =======
+logic only                              1,813   1,858
+flop data inputs only                   336     332
+scan inputs only                        1,394   230
+scan inputs and logic                   123     8
+macro inputs only                       111     102
+macro inputs and logic                  87      81
+all                                     3,864   2,611
+======================================= ======= =======
+
+Global route
+------------
+
+The slow corner alone repaired 20 setup endpoints and added one hold buffer.
+No layer overflowed (21.6% of the resources used, against 21.3% without the
+reorder). The clock report at global route (parasitics from the global
+routes) fails on the same items as full-9's database at that stage, which the
+ECO's clock step and the skew stage closed in full-9:
+
+=============================== ============ ============
+figure at SS (global routes)    full-9       full-10
+=============================== ============ ============
+clk_core latest sink            368 ps       369 ps
+clk_h latest sink               461 ps       439 ps
+crossing to clk_h               110 ps       86 ps
+crossing to clk_q               \-           68 ps
+=============================== ============ ============
+
+At FF, timed alone with global-route parasitics, 86 endpoints were below
+zero (75 SRAM inputs, worst -30.0 ps at descriptor cache 3's write data), left
+for the ECO's fast session on extracted wires.
+
+Routed, before the ECO
+----------------------
+
+::
+
+  ECO 5_3_fillcell.odb func fast min: worst -18.8 ps at u_descriptor_engine.g_channel[3].u_cache.u_sram.u_macro/wd_in[210], 155 endpoints below zero
+  ECO 5_3_fillcell.odb func slow max: worst 2.3 ps at u_sector_framer.u_host_job.store[0][0]$_DFFE_PP_/D, 0 endpoints below zero
+  ECO 5_3_fillcell.odb func slow min: worst 1.6 ps at gen_channel[3].u_page_buffer.u_job.store[1][97]$_DFFE_PP_/SI, 0 endpoints below zero
+  ECO 5_3_fillcell.odb shift fast min: worst -18.8 ps at u_descriptor_engine.g_channel[3].u_cache.u_sram.u_macro/wd_in[210], 254 endpoints below zero
+
+Full-9 had 12.6 ps of setup at SS at the same endpoint before its ECO, and
+its clock step then made five clk_core leaves later by their flavor, which
+took setup to +21.4 ps. Full-10's clock step found no crossing over its aim
+and changed no clk_core leaf, so its setup would have stayed near +2 ps,
+under release 1.2's +21.4 ps. The ECO's slow session now repairs setup on the
+extracted wires to 25 ps (commit 7ed9c8d).
+
+The clock step
+--------------
+
+The step trimmed 11 clk_h leaves (404 to 419 ps routed, against 404 to 442 ps
+in full-9) and changed nothing else. Its detailed route of the 11 nets
+stopped after 15 minutes:
+
+::
+
+  [ERROR DRT-1231] Pin u_host_fifo_to_host.store\[2\]\[32\]$_DFFE_PP_/SE does not have access point
+
+Pin access had completed for all 78,358 instances with no pin left without
+an access point, so the stop comes from the route's own rip-up of a net that
+no change touched, as the shift step's did in run full-5. The Makefile now
+runs the clock step again with every wire routed afresh when its log shows
+DRT-1231 (commit 7ed9c8d). That costs a route of the whole design, about 75
+minutes, once more.
+
+The ECO was resumed in the same clone with those two changes, from the clock
+step on. It had not reached the shift step when the session ended, so
+full-10 gives no sign-off figures. The one-go build of the release is the
+next run.

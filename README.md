@@ -22,16 +22,40 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-The design is signed off. The reference run is full-9 (runs/full_9.rst). A
-fresh clone of commit a748a8e, with an empty build folder, built every stage
-of the flow in one go in 4 h 25 min. The clone then moved to commit f9d669b,
-which changes only views, checks and documents, and `make signoff
-SIGNOFF_ARGS=--record` there gives SIGNOFF PASS (28 checks pass, the lock
-among them; frozen, antenna, rebuilt, levels, faults and record have nothing
-to judge). All eight of the project's own checks pass. The run repeats
-full-8 exactly: the ECO and skew reports, the final netlist and DEF are
-byte-identical, and 93 of sign-off's 94 figures are equal (the other is the
-RTL simulations' wall time).
+Release 1.2 (commit f9d669b, run full-9) is the signed-off design. Its
+reference run is full-9 (runs/full_9.rst). A fresh clone of commit a748a8e,
+with an empty build folder, built every stage of the flow in one go in 4 h
+25 min. The clone then moved to commit f9d669b, which changes only views,
+checks and documents, and `make signoff SIGNOFF_ARGS=--record` there gives
+SIGNOFF PASS (28 checks pass, the lock among them; frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge). All eight of the project's
+own checks pass.
+
+The flow at the head of main is not signed off yet. It repairs hold where
+the hold buffers of full-9 came from (the Jihlava-NFC plan, section Measured
+size). Full-9's final netlist holds 11,853 hold buffers, and about half of
+them are not needed by any sign-off view. The tree stage had repaired timing
+in a session with both corners loaded, where OpenSTA gives each divided clock
+one latency up to its clock mux at both corners (the fast corner's early
+arrival and the slow corner's late one), so every hold path into clk_h and
+clk_q read about 47 ps short at FF. It also left the scan enable free, which
+times paths that neither sign-off mode has, and repaired with a 10 ps margin.
+From the tree on, every repair session now loads one corner and one mode as
+sign-off does, with a 5 ps margin taken from the estimate's error on
+full-9's routed database, and the scan chains are reordered by clock leaf
+once the tree is built (runs/cts_10.rst).
+
+Run full-10 (runs/full_10.rst) took this flow from full-9's placement to
+detailed routing: 2,610 hold buffers after the tree stage against full-9's
+10,827, 2,611 after global routing, no overflow and 0 route violations. It
+stopped in the ECO's clock step, whose incremental route ended with DRT-1231
+(no access point on a pin that no change touched), and it showed setup at SS
+of only +2.3 ps on the routed database before the ECO, because its clock step
+had no clk_core leaf to make later as full-9's did. The ECO now repairs
+setup at SS to 25 ps on extracted wires and runs the clock step again with
+every wire routed afresh after DRT-1231. No run has yet taken these last two
+changes to sign-off, so none of release 1.3's figures (hold buffers, power,
+area, margins) is measured at sign-off.
 
 The ECO starts with a clock step on the routed database and its extracted
 wires (flow/eco_clock.tcl), because the tree script balances the leaves on
@@ -53,7 +77,9 @@ The pending list holds one row, a fault of the installed timer:
 OpenSTA's write_timing_model writes no arcs for the ports on clk_h and clk_q,
 whose clocks are generated inside the block, and writes its arcs without the
 SDC's derates, so release 1.1's models timed only the clk_core ports and read
-them 18 to 56 ps better than flat timing at SS. scripts/model_arcs.tcl stands
+them 18 to 56 ps better than flat timing at SS. Tried again on full-9's
+final database, the tool's SS model carries arcs on 148 of its 1,338 pins and
+on no port of clk_h or clk_q. scripts/model_arcs.tcl stands
 in for its arcs and scripts/check_models.py checks the result.
 
 What the reference run leaves thin: hold at FF has 3.0 ps of margin, the
@@ -63,9 +89,10 @@ their own.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
-reasons, listed in that section. No flow input has changed since 68136fe;
-later commits change views, checks, documents, run records and the pending
-list.
+reasons, listed in that section. The flow inputs of release 1.2 are those of
+68136fe. Commits 253754e and 7ed9c8d change the repair after the tree, at
+global route and in the ECO, and the scan chain order; the RTL and the
+testbench are unchanged.
 
 ## Targets
 
