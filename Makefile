@@ -115,9 +115,9 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	touch $@
 
 # The ECO repairs the routed database on its extracted wires: first the clock
-# leaves (flow/eco_clock.tcl), routed and extracted again, then slew,
-# capacitance and hold in functional mode, then hold in shift mode, each step
-# in a session of its own. The route stays as 5_3_fillcell.odb, and the
+# leaves (flow/eco_clock.tcl), then slew, capacitance, setup and hold in
+# functional mode at SS, hold in functional mode at FF and hold in shift mode,
+# each step in a session of its own. The shift step routes the whole design. The route stays as 5_3_fillcell.odb, and the
 # repaired database replaces 5_route.odb, which the final stage reads.
 # Figures before and after, one mode and corner a session, go to 5_4_eco.rpt.
 ECO := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(POST_TREE_SETTINGS)
@@ -139,22 +139,17 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	  ECO_SPEF=5_3_fillcell.spef
 	$(call eco_figures,before,5_3_fillcell.odb,5_3_fillcell.spef)
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_clock ECO_STEP=clock ECO_MODE=func CORNERS=slow \
-	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb \
-	  || { grep -q 'DRT-1231' $(ECO_LOGS)/5_4_eco_clock.log && \
-	       $(ECO) RUN_LOG_NAME_STEM=5_4_eco_clock_all ECO_STEP=clock ECO_MODE=func CORNERS=slow ECO_REROUTE_ALL=1 \
-	         ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb; }
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_clock ECO_STEP=extract ECO_INPUT=5_4_eco_clock.odb \
-	  ECO_SPEF=5_4_eco_clock.spef
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_clock.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_slow ECO_STEP=func CORNERS=slow ECO_INPUT=5_4_eco_clock.odb \
-	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco_func_slow.odb
+	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_func_slow.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func CORNERS=fast ECO_INPUT=5_4_eco_func_slow.odb \
-	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco_func.odb
+	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco_func.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift CORNERS=fast ECO_INPUT=5_4_eco_func.odb \
-	  ECO_SPEF=5_4_eco_clock.spef ECO_OUTPUT=5_4_eco.odb
+	  ECO_SPEF=5_3_fillcell.spef ECO_OUTPUT=5_4_eco.odb
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_STEP=extract ECO_INPUT=5_4_eco.odb \
 	  ECO_SPEF=5_4_eco.spef
 	$(call eco_figures,after,5_4_eco.odb,5_4_eco.spef)
-	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock*.log 5_4_eco_func_slow.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
+	cd $(ECO_LOGS) && grep -h '^ECO' 5_4_eco_before_*.log 5_4_eco_clock.log 5_4_eco_func_slow.log 5_4_eco_func.log 5_4_eco_shift.log 5_4_eco_after_*.log \
 	  > $(ECO_REPORTS)/5_4_eco.rpt
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -150,11 +150,8 @@ foreach inst $changed {
 # scan enable pin of a flop that no change touched, first with only the
 # changed nets unrouted and then with every net of the cells beside them too.
 # Before the last detailed route every wire goes, and the router takes the
-# whole design again along the kept guides. The clock step stopped the same
-# way in run full-10, 15 minutes into its route, and the Makefile then runs
-# it again with ECO_REROUTE_ALL set.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
-if {$step eq "shift" || $reroute_all} {
+# whole design again along the kept guides.
+if {$step eq "shift"} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
@@ -179,14 +176,20 @@ dict for {name net} $nets {
 puts "ECO $step: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$step.rpt
 
-if {$step eq "func"} {
+# Only the shift step routes, the whole design at once. The clock step routed
+# its own few nets up to run full-9, so that the repair steps could read them
+# extracted, but in run full-10 that route stopped with DRT-1231 as above, and
+# a second route of the whole design would cost 75 minutes more. The repair
+# steps now read the extraction from before the clock step, which lacks only
+# the short nets that the step joined or added; they are routed with the rest
+# in the shift step and extracted for the figures after the ECO.
+if {$step in {func clock}} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
 }
 
-# On run full-4, with only the changed nets unrouted, this took 27 minutes and
-# 32 GB at 8 threads. The clock step routes its few nets this way; the shift
-# step routes every net again.
+# On run full-4 this took 27 minutes and 32 GB at 8 threads with only the
+# changed nets unrouted; with every net it takes about 75 minutes.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 9010 "the ECO left unrouted nets"
