@@ -411,8 +411,8 @@ sign-off yet:
   +21.4 ps only because its clock step made five clk_core leaves later. The
   ECO's slow session now repairs setup to 25 ps on the extracted wires.
 * the clock step's incremental route stopped with DRT-1231 on a pin that no
-  change touched. The step now runs again with every wire routed afresh when
-  that happens.
+  change touched. The clock step no longer routes: the repair steps read the
+  extraction from before it, and the shift step routes the whole design.
 
 doc/hold_full9.png marks full-9's 11,853 hold buffers in red on its final
 database, and doc/hold_full10_grt.png full-10's 2,611 on its global-routed

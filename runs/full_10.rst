@@ -1,5 +1,5 @@
-full-10: one-corner hold repair and scan reorder, stopped in the ECO
-=====================================================================
+full-10: one-corner hold repair and scan reorder
+================================================
 
 A clean clone of commit 253754e ran ``make final`` from the tree stage on,
 with build/ a link to a folder under /var/cache that held full-9's synthesis,
@@ -92,10 +92,10 @@ Routed, before the ECO
 
 Full-9 had 12.6 ps of setup at SS at the same endpoint before its ECO, and
 its clock step then made five clk_core leaves later by their flavor, which
-took setup to +21.4 ps. Full-10's clock step found no crossing over its aim
-and changed no clk_core leaf, so its setup would have stayed near +2 ps,
-under release 1.2's +21.4 ps. The ECO's slow session now repairs setup on the
-extracted wires to 25 ps (commit 7ed9c8d).
+took setup to +21.4 ps. Full-10's clock step changed no clk_core leaf, so its
+setup would have stayed near +2 ps, under release 1.2's +21.4 ps. The ECO's
+slow session now repairs setup on the extracted wires to 25 ps (commit
+7ed9c8d).
 
 The clock step
 --------------
@@ -110,12 +110,15 @@ stopped after 15 minutes:
 
 Pin access had completed for all 78,358 instances with no pin left without
 an access point, so the stop comes from the route's own rip-up of a net that
-no change touched, as the shift step's did in run full-5. The Makefile now
-runs the clock step again with every wire routed afresh when its log shows
-DRT-1231 (commit 7ed9c8d). That costs a route of the whole design, about 75
-minutes, once more.
+no change touched, as the shift step's did in run full-5. The clock step
+routed its few nets only so that the repair steps could read them extracted.
+It no longer routes (commit c322d63): the repair steps read the extraction
+from before the step, which lacks only the short nets that the step joins or
+adds, and the shift step routes the whole design once, as before. A second
+route of the whole design in the clock step would have cost about 75
+minutes.
 
-The ECO was resumed in the same clone with those two changes, from the clock
-step on. It had not reached the shift step when the session ended, so
-full-10 gives no sign-off figures. The one-go build of the release is the
-next run.
+The ECO was then run again in the same clone, from its start, with commit
+c322d63's eco.tcl and Makefile (the slow session repairing setup to 25 ps,
+and the clock step without a route). The stages before it were kept, since
+their inputs are unchanged apart from comments.

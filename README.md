@@ -52,8 +52,9 @@ stopped in the ECO's clock step, whose incremental route ended with DRT-1231
 (no access point on a pin that no change touched), and it showed setup at SS
 of only +2.3 ps on the routed database before the ECO, because its clock step
 had no clk_core leaf to make later as full-9's did. The ECO now repairs
-setup at SS to 25 ps on extracted wires and runs the clock step again with
-every wire routed afresh after DRT-1231. No run has yet taken these last two
+setup at SS to 25 ps on extracted wires, and its clock step no longer routes:
+the repair steps read the extraction from before it, and the shift step
+routes the whole design once. No run has yet taken these last two
 changes to sign-off, so none of release 1.3's figures (hold buffers, power,
 area, margins) is measured at sign-off.
 
