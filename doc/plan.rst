@@ -415,8 +415,8 @@ sign-off yet:
   extraction from before it, and the shift step routes the whole design.
 
 doc/hold_full9.png marks full-9's 11,853 hold buffers in red on its final
-database, and doc/hold_full10_grt.png full-10's 2,611 on its global-routed
-database (``make hold-image`` draws the final one). Those left sit at the PHY
+database, and doc/hold_full10.png full-10's 3,361 on its own (``make
+hold-image``). Those left sit at the PHY
 pins on the south edge and the codec pins on the east edge (input ports into
 their port registers), at the descriptor caches' data pins, and among the
 crossing registers of the north band and the cycle generators.

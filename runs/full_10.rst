@@ -15,9 +15,14 @@ clock tree and scan reorder  02:31    22 min   tree as full-9's, 1,566 to 400 la
 repair, four sessions        02:53    4 min    2,610 hold buffers
 global route (SS alone)      02:57    8 min    no overflow, 1 hold buffer
 detailed route               03:05    78 min   0 violations
-ECO, before figures          04:24    4 min    see below
-ECO clock step               04:28    24 min   stopped with DRT-1231
+ECO, first attempt           04:24    28 min   clock step stopped with DRT-1231
+ECO, at commit c322d63       05:07    98 min   750 hold buffers, 0 route violations
+skew                         06:45    5 min    no swap needed
+final, GDS                   06:50    5 min    3,361 hold buffers
 ============================ ======== ======== ========================================
+
+The shift step's route of the whole design took 86 minutes, with a CI run
+sharing the machine.
 
 Tree stage
 ----------
@@ -122,3 +127,41 @@ The ECO was then run again in the same clone, from its start, with commit
 c322d63's eco.tcl and Makefile (the slow session repairing setup to 25 ps,
 and the clock step without a route). The stages before it were kept, since
 their inputs are unchanged apart from comments.
+
+The ECO at commit c322d63
+-------------------------
+
+::
+
+  ECO func: 6 new or resized cells            (SS: 2 VT swaps for setup, 2 hold buffers, 2 slew buffers)
+  ECO func: 359 new or resized cells          (FF: 359 hold buffers on 246 endpoints)
+  ECO shift: 389 new or resized cells
+  ECO 5_4_eco.odb func fast min: worst 3.2 ps at u_descriptor_engine.g_channel[1].held_uncorr[6]$_DFFE_PP_/D, 0 endpoints below zero
+  ECO 5_4_eco.odb func slow max: worst 21.6 ps at gen_channel[3].u_page_buffer.state[2]$_SDFFE_PP0P_/D, 0 endpoints below zero
+  ECO 5_4_eco.odb func slow min: worst 17.4 ps at u_descriptor_engine.g_channel[3].program_error_tag[6]$_DFFE_PP_/SI, 0 endpoints below zero
+  ECO 5_4_eco.odb shift fast min: worst 4.8 ps at gen_channel[1].u_cycle_generator.rx_port_data[40]$_DFFE_PP_/D, 0 endpoints below zero
+  SKEW plan: 12856 register pairs between clk_core and the divided clocks, 0 over 77 ps, 0 divided leaves to hurry
+
+The slow session found 23 endpoints under 25 ps of setup and took them to
+27.3 ps with two VT swaps; the route of the whole design and the hold
+buffers then left 21.6 ps. The repair sessions read the extraction from
+before the clock step, which warns on the 11 nets that the step removed.
+
+Hold buffers in the final database, by the stage that added them
+(scripts/hold_chains.py with ``--stage``): 2,610 at the tree, 1 at global
+route, 361 in the ECO's functional sessions and 389 in its shift session,
+3,361 in all against full-9's 11,853.
+
+======================================= ======= =======
+the hold buffer leads to                full-9  full-10
+======================================= ======= =======
+logic only                              6,176   2,454
+scan inputs only                        3,054   312
+flop data inputs only                   1,516   348
+scan inputs and logic                   782     11
+macro inputs only                       204     135
+macro inputs and logic                  112     101
+scan enable inputs                      9       0
+all                                     11,853  3,361
+======================================= ======= =======
+
