@@ -90,7 +90,12 @@ if {$step eq "func"} {
     utl::error FLW 9031 "the functional ECO step loads one corner, not '$::env(CORNERS)'"
   }
   if {$::env(CORNERS) eq "slow"} {
+    # The scan enable is a constant in both modes, so OpenSTA gives its net
+    # no slew and repair_design passes it over. It is freed for this repair
+    # only: run full-10 reached sign-off with 335 ps at an SE pin.
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -verbose
   }
   repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
