@@ -19,6 +19,7 @@ ECO, first attempt           04:24    28 min   clock step stopped with DRT-1231
 ECO, at commit c322d63       05:07    98 min   750 hold buffers, 0 route violations
 skew                         06:45    5 min    no swap needed
 final, GDS                   06:50    5 min    3,361 hold buffers
+views, picture, sign-off     06:55    38 min   SIGNOFF FAIL (electrical, record)
 ============================ ======== ======== ========================================
 
 The shift step's route of the whole design took 86 minutes, with a CI run
@@ -164,4 +165,52 @@ macro inputs and logic                  112     101
 scan enable inputs                      9       0
 all                                     11,853  3,361
 ======================================= ======= =======
+
+Sign-off
+--------
+
+``make signoff`` in the clone gives SIGNOFF FAIL with 27 checks passing:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 239 s
+          fail slew/func/SS: 1 pins over; worst u_descriptor_engine.g_channel[3].u_cache.row[0]$_DFFE_PP_/SE 0.3352 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst u_descriptor_engine.g_channel[3].u_cache.row[0]$_DFFE_PP_/SE 0.3352 ns (at most 0.32)
+  FAIL  record       15 of 16 items passed, 0 s
+          fail cell_area_um2: 10100, recorded as 10724 (within 214)
+  SIGNOFF FAIL jihlava_nfc (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All eight own checks pass (the model check with 2,516 port checks a corner
+and 0 misses, the clock report, the scan shift simulation over the
+reordered chains). The slew miss was on the routed database before the ECO
+already, and the ECO's repair_design passed it over, because the scan
+enable's net is a constant in both modes and OpenSTA gives it no slew.
+Commit ac89e18 frees the enable for that repair; on this database it then
+finds 5 slew violations where it found 4. The record check compares with
+release 1.2's recorded figures, and the cell area is the change that this
+work is for; a reference run records the new figures with ``--record``.
+
+================================ ============== ==============
+figure (sign-off)                full-9         full-10
+================================ ============== ==============
+hold buffers                     11,853         3,361
+placed cells                     81,782         73,260
+cell area, um2                   10,724.2       10,100.4
+power, mW                        86.97          86.87
+leakage, mW                      2.46           2.45
+setup at SS, ps                  +21.4          +21.6
+hold at FF, functional, ps       +3.0           +3.2
+hold at FF, shift, ps            +3.0           +4.8
+hold at SS, ps                   +15.9          +17.4
+clock slew at TT, ps             27.5           42.2
+IR drop                          1.38%          1.37%
+wire length, um                  611,121        619,156
+================================ ============== ==============
+
+Power falls by only 0.1 mW, since the macros take 68.8 mW and the hold
+buffers switch little; the cell area fell by 624 um2. The clock
+report (SS, extracted) gives clk_core 306 to 349 ps, clk_h 373 to 405 ps,
+clk_q 363 to 394 ps, and crossing skews of 76 ps (clk_h) and 64 ps (clk_q),
+against full-9's 76.9 and 66.4 ps. The clock slew rose from 27.5 to 42.2 ps,
+within its 60 ps limit; its pin was not traced.
 

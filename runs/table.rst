@@ -32,7 +32,7 @@ full-8     68136fe sign-off        +21.4     0          +3.0        0        0  
 full-9     f9d669b sign-off        +21.4     0          +3.0        0        0     10,724  full_9.rst (one go from empty, flow a748a8e)
 cts-10a    253754e global route    +0.6      0          +4.6        0        \-    \-      cts_10.rst (no scan reorder, on full-9's placement)
 cts-10b    253754e clock tree      +7.1      0          +4.9        \-       \-    \-      cts_10.rst (scan reorder, repair only)
-full-10    253754e detailed route  +2.3      0          -18.8       0        0     \-      full_10.rst (stopped in the ECO clock step, DRT-1231)
+full-10    c322d63 sign-off        +21.6     0          +3.2        0        0     10,100  full_10.rst (SIGNOFF FAIL: one SE pin's slew, record)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered

@@ -46,17 +46,18 @@ full-9's routed database, and the scan chains are reordered by clock leaf
 once the tree is built (runs/cts_10.rst).
 
 Run full-10 (runs/full_10.rst) took this flow from full-9's placement to
-detailed routing: 2,610 hold buffers after the tree stage against full-9's
-10,827, 2,611 after global routing, no overflow and 0 route violations. It
-stopped in the ECO's clock step, whose incremental route ended with DRT-1231
-(no access point on a pin that no change touched), and it showed setup at SS
-of only +2.3 ps on the routed database before the ECO, because its clock step
-had no clk_core leaf to make later as full-9's did. The ECO now repairs
-setup at SS to 25 ps on extracted wires, and its clock step no longer routes:
-the repair steps read the extraction from before it, and the shift step
-routes the whole design once. No run has yet taken these last two
-changes to sign-off, so none of release 1.3's figures (hold buffers, power,
-area, margins) is measured at sign-off.
+sign-off. Its final netlist holds 3,361 hold buffers against full-9's
+11,853, and sign-off gives 73,260 placed cells, 10,100.4 um2 of cell area
+(10,724.2 in full-9), 86.87 mW (86.97), setup +21.6 ps at SS, hold +3.2 ps
+at FF in functional and +4.8 ps in shift mode, and crossing skews of 76 ps
+(clk_h) and 64 ps (clk_q). Its verdict is SIGNOFF FAIL on two items: one SE
+pin at 335 ps of slew (limit 320 ps), because the ECO's repair passed over
+the scan enable's net once the enable was held, and the record check, whose
+recorded cell area is release 1.2's. Commit ac89e18 frees the enable for
+that repair. Along the way the ECO's clock step stopped with DRT-1231 and
+setup at SS fell to +2.3 ps before the ECO; the clock step no longer routes,
+and the ECO repairs setup at SS to 25 ps on extracted wires. No run has yet
+taken commit ac89e18 to sign-off, and release 1.3 is not cut.
 
 The ECO starts with a clock step on the routed database and its extracted
 wires (flow/eco_clock.tcl), because the tree script balances the leaves on
