@@ -2,7 +2,8 @@
 module axi_master
   import nfc_pkg::*;
 #(
-  parameter int TRACK_DEPTH = 8         // write bursts between AW and B, power of two
+  parameter int TRACK_DEPTH = 8,        // write bursts between AW and B, power of two
+  parameter int READ_AHEAD = 64         // host data read beats that the requester keeps open
 ) (
   input  logic                 clk,
   input  logic                 rst_h_port,
@@ -10,6 +11,7 @@ module axi_master
   input  logic                 abort_h,
   input  logic                 reset_all_h,
   output logic                 drain_busy,
+  output logic [3:0]           data_open,         // channel has a data burst waiting for its response
 
   // AXI4 MASTER
   output logic [2:0]           m_axi_awid,
@@ -97,6 +99,7 @@ module axi_master
 
   localparam int TRACK_W = $clog2(TRACK_DEPTH);
   localparam int DATA_INDEX = 4;        // read index of ARID 0, descriptors use 0 to 3
+  localparam int DATA_COUNT_W = $clog2(READ_AHEAD + 1);
 
   // Every write uses AWID 0, so B responses come back in AW order. SLVERR and
   // DECERR are taken alike.
@@ -125,8 +128,8 @@ module axi_master
   logic [4:0]       read_stale;
   logic [4:0]       read_blocked;
   logic [3:0][1:0]  descriptor_count;
-  logic [5:0]       data_count;
-  logic [4:0]       read_full;
+  logic [DATA_COUNT_W-1:0] data_count;
+  logic [3:0]       read_full;
   logic [4:0]       read_issue;
   logic [4:0]       read_finish;
   logic [4:0]       read_busy_next;
@@ -151,8 +154,10 @@ module axi_master
     assign read_full[c] = descriptor_count[c] == 2'd3;
     assign ar_request[c] = fetch_valid[c] && !quiet && !read_blocked[c] && !read_full[c];
   end
-  assign read_full[DATA_INDEX] = data_count == 6'd63;
-  assign ar_request[DATA_INDEX] = data_ar_valid && !quiet && !read_blocked[DATA_INDEX] && !read_full[DATA_INDEX];
+
+  // The requester keeps at most READ_AHEAD beats open, one read each at worst,
+  // so the count has room for every open read and needs no full test.
+  assign ar_request[DATA_INDEX] = data_ar_valid && !quiet && !read_blocked[DATA_INDEX];
 
   // Round robin, lowest index first after the last grant.
   assign ar_masked = ar_request & ar_after;
@@ -333,14 +338,15 @@ module axi_master
       for (int c = 0; c < 4; c++) begin
         descriptor_count[c] <= descriptor_count[c] + 2'(read_issue[c]) - 2'(read_finish[c]);
       end
-      data_count <= data_count + 6'(read_issue[DATA_INDEX]) - 6'(read_finish[DATA_INDEX]);
+      data_count <= data_count + DATA_COUNT_W'(read_issue[DATA_INDEX]) - DATA_COUNT_W'(read_finish[DATA_INDEX]);
     end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_descriptor_busy
     assign read_busy_next[c] = (descriptor_count[c] + 2'(read_issue[c]) - 2'(read_finish[c])) != 2'd0;
   end
-  assign read_busy_next[DATA_INDEX] = (data_count + 6'(read_issue[DATA_INDEX]) - 6'(read_finish[DATA_INDEX])) != 6'd0;
+  assign read_busy_next[DATA_INDEX] = (data_count + DATA_COUNT_W'(read_issue[DATA_INDEX])
+                                       - DATA_COUNT_W'(read_finish[DATA_INDEX])) != '0;
 
   always_ff @(posedge clk) begin
     if (reset_all_h) begin
@@ -356,7 +362,8 @@ module axi_master
   // One entry per write burst from its AW port register to its B response.
   // w_pointer gives the burst that the next W beat belongs to.
   logic [TRACK_DEPTH-1:0]               track_record;
-  logic [TRACK_DEPTH-1:0]               track_stale;
+  logic [TRACK_DEPTH-1:0]               track_stale;      // response dropped
+  logic [TRACK_DEPTH-1:0]               track_fill;       // beats sent with WSTRB zero
   logic [TRACK_DEPTH-1:0][1:0]          track_channel;
   logic [TRACK_DEPTH-1:0][TAG_W-1:0]    track_tag;
   logic [TRACK_DEPTH-1:0]               track_last;
@@ -366,6 +373,13 @@ module axi_master
   logic [TRACK_W:0]                     b_pointer;
   logic                                 track_full;
   logic                                 track_push;
+  logic                                 push_record;
+  logic [1:0]                           push_channel;
+  logic [TRACK_W:0]                     data_tracked;
+  logic [3:0][TRACK_W:0]                channel_tracked;
+  logic                                 b_valid;
+  logic                                 b_error;
+  logic [TRACK_W-1:0]                   b_index;
 
   // AW ARBITRATION
   // Records go first, so that a page read's record meets its bound.
@@ -393,8 +407,10 @@ module axi_master
   logic [TAG_W-1:0] aw_port_tag;
   logic         aw_port_last;
 
+  // Data bursts leave one tracking entry free, so that a record never waits
+  // for a data response to get its address out.
   assign record_request = record_aw_valid && !drain;
-  assign data_request = data_aw_valid && !quiet;
+  assign data_request = data_aw_valid && !quiet && data_tracked < (TRACK_W + 1)'(TRACK_DEPTH - 1);
   assign aw_in_fire = (record_request || data_request) && aw_skid_free;
   assign record_aw_ready = record_request && aw_skid_free;
   assign data_aw_ready = data_request && !record_request && aw_skid_free;
@@ -422,6 +438,8 @@ module axi_master
   assign aw_to_port = aw_port_free && !track_full;
   assign aw_skid_drop = !aw_skid_free && (drain || (abort_h && !aw_skid_record));
   assign track_push = aw_to_port && ((!aw_skid_free && !aw_skid_drop) || (aw_skid_free && aw_in_fire));
+  assign push_record = aw_skid_free ? aw_in_record : aw_skid_record;
+  assign push_channel = aw_skid_free ? aw_in_channel : aw_skid_channel;
 
   always_ff @(posedge clk) begin
     if (reset_all_h) begin
@@ -509,17 +527,41 @@ module axi_master
     end
   end
 
-  // Data bursts turn stale on an abort, every burst on a drain.
+  // On an abort the data sources drop their beats, so open data bursts are
+  // finished with WSTRB zero. Their responses still count for the records of
+  // their channel. A drain drops every response too.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACK_DEPTH; i++) begin
       if (reset_all_h) begin
         track_stale[i] <= 1'b0;
+        track_fill[i] <= 1'b0;
       end else if (track_write && track_write_pointer == TRACK_W'(i)) begin
-        track_stale[i] <= drain || (abort_h && !aw_port_record);
+        track_stale[i] <= drain;
+        track_fill[i] <= drain || (abort_h && !aw_port_record);
       end else begin
-        track_stale[i] <= track_stale[i] || drain || (abort_h && !track_record[i]);
+        track_stale[i] <= track_stale[i] || drain;
+        track_fill[i] <= track_fill[i] || drain || (abort_h && !track_record[i]);
       end
     end
+  end
+
+  // OPEN DATA BURSTS
+  always_ff @(posedge clk) begin
+    if (reset_all_h) begin
+      data_tracked <= '0;
+      channel_tracked <= '0;
+    end else begin
+      data_tracked <= data_tracked + (TRACK_W + 1)'(track_push && !push_record)
+                      - (TRACK_W + 1)'(b_valid && !track_record[b_index]);
+      for (int c = 0; c < 4; c++) begin
+        channel_tracked[c] <= channel_tracked[c] + (TRACK_W + 1)'(track_push && !push_record && push_channel == 2'(c))
+                              - (TRACK_W + 1)'(b_valid && !track_record[b_index] && track_channel[b_index] == 2'(c));
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_data_open
+    assign data_open[c] = channel_tracked[c] != '0;
   end
 
   // W SOURCE
@@ -544,7 +586,7 @@ module axi_master
   assign w_index = w_pointer[TRACK_W-1:0];
   assign w_entry = w_pointer != filled_pointer;
   assign w_record = track_record[w_index];
-  assign w_stale = track_stale[w_index];
+  assign w_stale = track_fill[w_index];
   assign w_source_valid = w_entry && (w_stale || (w_record ? record_w_valid : data_w_valid));
   assign w_in_fire = w_source_valid && w_skid_free;
   assign record_w_ready = w_entry && !w_stale && w_record && w_skid_free;
@@ -630,10 +672,6 @@ module axi_master
   end
 
   // B PORT REGISTER AND ROUTING
-  logic               b_valid;
-  logic               b_error;
-  logic [TRACK_W-1:0] b_index;
-
   assign b_index = b_pointer[TRACK_W-1:0];
 
   always_ff @(posedge clk) begin
@@ -676,6 +714,7 @@ module axi_master
   bit reset_seen = 1'b0;
   always @(posedge clk) reset_seen <= reset_seen || reset_all_h;
 
+  data_count_bound: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || data_count <= DATA_COUNT_W'(READ_AHEAD));
   b_in_order: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !b_valid || b_pointer != w_pointer);
   r_expected: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !(r_valid && r_descriptor) || descriptor_count[r_id[1:0]] != 2'd0);
 

@@ -198,7 +198,9 @@ module cycle_generator
     take_op = 1'b0;
     case (state)
       IDLE: begin
-        if (ahead_valid && !ahead_taken && !phy_flush) begin
+        // An abort can leave the die busy with the operation that it cut
+        // short, and a busy die takes no command but status and reset.
+        if (ahead_valid && !ahead_taken && !phy_flush && rb_ready[ahead_ce]) begin
           take_op = 1'b1;
           if (ahead_kind != 2'd0) begin
             state_next = CMD_START;

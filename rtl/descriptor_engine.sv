@@ -61,7 +61,8 @@ module descriptor_engine
   input  logic [1:0]           response_channel,
   input  logic [TAG_W-1:0]     response_tag,
   input  logic                 response_last,
-  input  logic                 response_error
+  input  logic                 response_error,
+  input  logic [3:0]           data_open          // a data write of the channel waits for its response
 );
 
   localparam int RING_MARGIN = 62;      // keeps the last recorded slot until its error record
@@ -87,6 +88,8 @@ module descriptor_engine
   logic [3:0]            flag_push;
   logic                  flag_irq;
   logic                  flag_error;
+  logic [3:0]            record_aborted;
+  logic [3:0]            want_is_second;
 
   // READ RESULTS
   // Each channel holds one page read result until its record is due, so one
@@ -135,6 +138,9 @@ module descriptor_engine
     logic        invalid_pending;
     logic [5:0]  invalid_tag;
     logic        aborting;
+    logic        flushing;
+    logic        flush_clear;
+    logic [6:0]  done_next;
     logic [2:0]  pages_issued;
     logic [2:0]  pages_answered;
     logic [2:0]  reads_recorded;
@@ -336,8 +342,8 @@ module descriptor_engine
     // A slot is read only while the queue has room, which nothing but this
     // push can take, so the operation is pushed straight from the macro in the
     // next cycle.
-    assign decode_start = queue_pointer != fetch_pointer && !halted_q && !abort_h && !aborting && !invalid_pending && !decode_wait
-                          && op_ready[c] && !cache_busy[c] && !writer_read[c];
+    assign decode_start = queue_pointer != fetch_pointer && !halted_q && !abort_h && !aborting && !flushing && !invalid_pending
+                          && !decode_wait && op_ready[c] && !cache_busy[c] && !writer_read[c];
     assign opcode_valid = cache_data[c][131:130] == 2'd0 && cache_data[c][129:128] != 2'd0;
     assign decoded = decode_wait && !halted_q && !abort_h;
 
@@ -366,7 +372,7 @@ module descriptor_engine
         queue_pointer <= '0;
         done_pointer <= '0;
       end else begin
-        if (halting || (fetch_failed && word_beat) || link_failed) begin
+        if (halting || record_aborted[c] || (fetch_failed && word_beat) || link_failed) begin
           fetch_pointer <= queue_pointer + 7'(decoded);
         end else if (fill_accept) begin
           fetch_pointer <= fetch_pointer + 1'b1;
@@ -374,9 +380,7 @@ module descriptor_engine
         if (decoded) begin
           queue_pointer <= queue_pointer + 1'b1;
         end
-        if (take[c] && !want_second) begin
-          done_pointer <= done_pointer + 1'b1;
-        end
+        done_pointer <= done_next;
       end
     end
 
@@ -395,13 +399,28 @@ module descriptor_engine
     // ABORT
     // Every started descriptor that has no record yet gets CODE 6. Nothing
     // starts until they all have one, so queue_pointer marks the end.
+    assign done_next = done_pointer + 7'(take[c] && !want_second);
+
     always_ff @(posedge clk) begin
       if (rst_h) begin
         aborting <= 1'b0;
       end else if (abort_h) begin
-        aborting <= done_pointer != queue_pointer;
-      end else if (take[c] && want_abort && done_pointer + 1'b1 == queue_pointer) begin
+        aborting <= done_next != queue_pointer;
+      end else if (take[c] && want_abort && done_next == queue_pointer) begin
         aborting <= 1'b0;
+      end
+    end
+
+    // The data writes issued before an abort keep their responses. The page
+    // counts are cleared only once every one of them is answered and a second
+    // record that they call for is taken, and nothing starts until then.
+    assign flush_clear = (abort_h || flushing) && !data_open[c] && !want_second;
+
+    always_ff @(posedge clk) begin
+      if (rst_h) begin
+        flushing <= 1'b0;
+      end else begin
+        flushing <= (abort_h || flushing) && !flush_clear;
       end
     end
 
@@ -413,7 +432,7 @@ module descriptor_engine
     assign record_response = response_here && response_record;
 
     always_ff @(posedge clk) begin
-      if (rst_h || abort_h) begin
+      if (rst_h || flush_clear) begin
         pages_issued <= '0;
         pages_answered <= '0;
         reads_recorded <= '0;
@@ -464,7 +483,7 @@ module descriptor_engine
     // Up to two descriptors of a channel can have a host data error waiting
     // for their record, which is enough because a channel runs its data in
     // list order.
-    assign write_error_here = response_here && !response_record && response_error && !abort_h;
+    assign write_error_here = response_here && !response_record && response_error;
     assign error_on_slot = write_error_here && take[c] && want_read && response_tag == done_slot;
     assign done_slot = done_pointer[5:0];
 
@@ -479,7 +498,7 @@ module descriptor_engine
     assign program_error_free[1] = program_error_valid[0] && program_error_tag[0] != read_error_tag && !program_error_valid[1];
 
     always_ff @(posedge clk) begin
-      if (rst_h || abort_h) begin
+      if (rst_h || flush_clear) begin
         write_error_valid <= '0;
         program_error_valid <= '0;
         second_state <= 2'd0;
@@ -525,7 +544,7 @@ module descriptor_engine
     assign read_match = held_valid_q && held_tag == done_slot;
 
     assign want_second = second_state == 2'd1;
-    assign want_abort = !want_second && aborting && started;
+    assign want_abort = !want_second && aborting && started && !data_open[c];
     assign want_invalid = !want_second && !aborting && !abort_h && started && earlier_answered
                           && invalid_pending && invalid_tag == done_slot;
     assign want_status = !want_second && !aborting && !abort_h && started && earlier_answered && !want_invalid && status_match;
@@ -534,6 +553,7 @@ module descriptor_engine
 
     assign want[c] = !record_writes[1] && (want_second || want_abort || want_invalid || want_status || want_read);
     assign want_slot[c] = want_second ? second_tag : done_slot;
+    assign want_is_second[c] = want_second;
 
     // The worst code wins, so a data error outranks the codec's result.
     always_comb begin
@@ -567,6 +587,9 @@ module descriptor_engine
       end else if (halting) begin
         halted_q <= 1'b1;
         halt_code_q <= 3'(want_code[c]);
+      end else if (record_aborted[c]) begin
+        halted_q <= 1'b1;
+        halt_code_q <= 3'(CODE_ABORT);
       end else if ((word_beat && fetch_failed) || link_failed) begin
         halted_q <= 1'b1;
         halt_code_q <= 3'(CODE_READ_ERR);
@@ -618,7 +641,7 @@ module descriptor_engine
 
     // ACTIVE
     assign active_now = enable[c] || fetch_stage != 2'd0 || link_stage != 2'd0 || done_pointer != fetch_pointer
-                        || pages_issued != pages_answered || record_writes != 2'd0 || aborting || want_second;
+                        || pages_issued != pages_answered || record_writes != 2'd0 || aborting || flushing || want_second;
   end
 
   // COMPLETION WRITER
@@ -633,7 +656,6 @@ module descriptor_engine
   logic [1:0]  writer_channel;
   logic        build_valid;
   logic [1:0]  build_channel;
-  logic [3:0]  build_code;
   logic        writer_index;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] build_word;             // address, ROW and IRQ are used
@@ -650,6 +672,11 @@ module descriptor_engine
   logic [1:0]        queue_aw;
   logic [1:0]        queue_w;
   logic [1:0]        queue_used;
+  logic [1:0]        queue_held;     // selected, beat not yet passed on
+  logic [1:0]        queue_second;
+  logic [1:0]        queue_irq;
+  logic [1:0]        queue_rewrite;
+  logic [2:0]        record_code;
 
   assign queue_used = queue_write - queue_w;
   assign writer_index = queue_write[0] ^ build_valid;
@@ -697,11 +724,32 @@ module descriptor_engine
     build_channel <= writer_channel;
   end
 
-  assign build_code = {1'b0, queue_code[queue_write[0]]};
+  // ABORTED RECORDS
+  // A record whose beat is still here when an abort begins may follow data
+  // beats that the reset has dropped, so it is written with CODE 6 and halts
+  // its channel. A second record keeps CODE 4.
+  assign queue_held = queue_write + 2'(build_valid) - queue_w;
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue_rewrite
+    assign queue_rewrite[e] = abort_h && !queue_second[e] && queue_code[e] != 3'(CODE_ABORT)
+                              && (queue_held == 2'd2 || (queue_held == 2'd1 && queue_w[0] == 1'(e)));
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_record_aborted
+    assign record_aborted[c] = (queue_rewrite[0] && queue_channel[0] == 2'(c))
+                               || (queue_rewrite[1] && queue_channel[1] == 2'(c));
+  end
 
   always_ff @(posedge clk_h) begin
+    for (int e = 0; e < 2; e++) begin
+      if (queue_rewrite[e]) begin
+        queue_code[e] <= 3'(CODE_ABORT);
+      end
+    end
     if (writer_choice != '0) begin
       queue_code[writer_index] <= 3'(want_code[writer_channel]);
+      queue_second[writer_index] <= want_is_second[writer_channel];
+      queue_channel[writer_index] <= writer_channel;
       queue_seq[writer_index] <= records[writer_channel];
       queue_crc[writer_index] <= want_crc[writer_channel];
       queue_uncorr[writer_index] <= want_uncorr[writer_channel];
@@ -710,11 +758,15 @@ module descriptor_engine
 
   // The slot is read in the selection cycle, so its word is valid only now.
   assign build_word = cache_data[build_channel];
-  assign flag_irq = build_word[136];
-  assign flag_error = build_code != CODE_OK;
+
+  // FLAGS
+  // Taken with the beat, so that they follow the code it is written with.
+  assign record_code = (abort_h && !queue_second[queue_w[0]]) ? 3'(CODE_ABORT) : queue_code[queue_w[0]];
+  assign flag_irq = queue_irq[queue_w[0]];
+  assign flag_error = record_code != 3'(CODE_OK);
 
   for (genvar c = 0; c < 4; c++) begin : g_flag_push
-    assign flag_push[c] = build_valid && build_channel == 2'(c);
+    assign flag_push[c] = record_w_valid && record_w_ready && queue_channel[queue_w[0]] == 2'(c);
   end
 
   always_ff @(posedge clk_h) begin
@@ -739,7 +791,7 @@ module descriptor_engine
     if (build_valid) begin
       queue_address[queue_write[0]] <= build_word[255:197];
       queue_row[queue_write[0]] <= build_word[183:160];
-      queue_channel[queue_write[0]] <= build_channel;
+      queue_irq[queue_write[0]] <= build_word[136];
     end
   end
 
@@ -749,6 +801,6 @@ module descriptor_engine
   assign record_aw_channel = queue_channel[queue_aw[0]];
   assign record_w_valid = queue_w != queue_write;
   assign record_w_data = {40'd0, queue_row[queue_w[0]], 16'd0, queue_uncorr[queue_w[0]], queue_crc[queue_w[0]],
-                          queue_seq[queue_w[0]], 1'b1, 8'd0, queue_code[queue_w[0]], 4'd0};
+                          queue_seq[queue_w[0]], 1'b1, 8'd0, record_code, 4'd0};
 
 endmodule

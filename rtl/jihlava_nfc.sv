@@ -264,6 +264,7 @@ module jihlava_nfc
   logic [TAG_W-1:0]      response_tag;
   logic                  response_last;
   logic                  response_error;
+  logic [3:0]            data_open;
 
   descriptor_engine u_descriptor_engine (
     .clk_h               (clk_h),
@@ -317,10 +318,13 @@ module jihlava_nfc
     .response_channel    (response_channel),
     .response_tag        (response_tag),
     .response_last       (response_last),
-    .response_error      (response_error)
+    .response_error      (response_error),
+    .data_open           (data_open)
   );
 
   // AXI MASTER
+  localparam int READ_AHEAD = 64;       // host read beats open for page programs
+
   logic              data_ar_valid;
   logic              data_ar_ready;
   logic [63:4]       data_ar_address;
@@ -341,13 +345,14 @@ module jihlava_nfc
   logic [127:0]      data_w_data;
   logic [15:0]       data_w_strobe;
 
-  axi_master u_axi_master (
+  axi_master #(.READ_AHEAD(READ_AHEAD)) u_axi_master (
     .clk                 (clk_h),
     .rst_h_port          (rst_h_port),
     .rst_h               (rst_h),
     .abort_h             (abort_h),
     .reset_all_h         (reset_all_h),
     .drain_busy          (drain_busy),
+    .data_open           (data_open),
     .m_axi_awid          (m_axi_awid),
     .m_axi_awaddr        (m_axi_awaddr),
     .m_axi_awlen         (m_axi_awlen),
@@ -440,7 +445,7 @@ module jihlava_nfc
 
   // Read-ahead is larger than the FIFO because R beats wait on rready in the
   // fabric, which hides the host latency without a deep FIFO.
-  scatter_gather #(.READ_AHEAD(64)) u_scatter_gather (
+  scatter_gather #(.READ_AHEAD(READ_AHEAD)) u_scatter_gather (
     .clk                (clk_h),
     .abort_h            (abort_h),
     .host_job_valid     (host_job_valid),
