@@ -677,6 +677,8 @@ module descriptor_engine
   logic [1:0]        queue_irq;
   logic [1:0]        queue_rewrite;
   logic [2:0]        record_code;
+  logic [7:0]        record_crc;
+  logic [7:0]        record_uncorr;
 
   assign queue_used = queue_write - queue_w;
   assign writer_index = queue_write[0] ^ build_valid;
@@ -744,6 +746,8 @@ module descriptor_engine
     for (int e = 0; e < 2; e++) begin
       if (queue_rewrite[e]) begin
         queue_code[e] <= 3'(CODE_ABORT);
+        queue_crc[e] <= '0;
+        queue_uncorr[e] <= '0;
       end
     end
     if (writer_choice != '0) begin
@@ -762,6 +766,8 @@ module descriptor_engine
   // FLAGS
   // Taken with the beat, so that they follow the code it is written with.
   assign record_code = (abort_h && !queue_second[queue_w[0]]) ? 3'(CODE_ABORT) : queue_code[queue_w[0]];
+  assign record_crc = abort_h ? '0 : queue_crc[queue_w[0]];
+  assign record_uncorr = abort_h ? '0 : queue_uncorr[queue_w[0]];
   assign flag_irq = queue_irq[queue_w[0]];
   assign flag_error = record_code != 3'(CODE_OK);
 
@@ -800,7 +806,7 @@ module descriptor_engine
   assign record_aw_address = {queue_address[queue_aw[0]], 1'b1};
   assign record_aw_channel = queue_channel[queue_aw[0]];
   assign record_w_valid = queue_w != queue_write;
-  assign record_w_data = {40'd0, queue_row[queue_w[0]], 16'd0, queue_uncorr[queue_w[0]], queue_crc[queue_w[0]],
-                          queue_seq[queue_w[0]], 1'b1, 8'd0, record_code, 4'd0};
+  assign record_w_data = {40'd0, queue_row[queue_w[0]], 16'd0, record_uncorr, record_crc, queue_seq[queue_w[0]], 1'b1, 8'd0,
+                          record_code, 4'd0};
 
 endmodule
