@@ -247,8 +247,8 @@ PHY word kinds
 The PHY runs each word on the NAND bus in the order received. It meets the
 NV-DDR3 cycle timings inside one word (tWC, tDQSS and the like). The waits
 between words that the NAND needs (tWB, tADL, tWHR, tRR) are made by the block,
-which holds tx_valid low for the number of clk_q cycles programmed in the
-channel's TIMING register.
+which holds tx_valid low for at least the number of clk_q cycles programmed in
+the channel's TIMING register.
 
 ==== ======= ==================================================================
 kind name    tx_data
@@ -259,10 +259,11 @@ kind name    tx_data
 3    DOUT    bits 15:0: number of words that the PHY returns on rx
 ==== ======= ==================================================================
 
-Kinds 4 to 7 are never sent. phyN_ce_n has one bit low, the descriptor's chip
-enable, from the cycle of the operation's first word until the cycle after its
-last word or status word. Otherwise it is all ones. phyN_wp_n is high whenever
-the clk_q domain is out of reset.
+Kinds 4 to 7 are never sent. Bits of tx_data that a word kind does not use are
+zero. phyN_ce_n has one bit low, the descriptor's chip enable, from the cycle of
+the operation's first word until the cycle after its last word or status word.
+Otherwise it is all ones, apart from the reset case given under Resets.
+phyN_wp_n is high whenever the clk_q domain is out of reset.
 
 The sequences, with the address cycles in order column low, column high, row
 bits 7:0, 15:8, 23:16 (the column is always 0):
@@ -299,9 +300,9 @@ the four PHY ports together carry at least 6,400 MB/s of page data. From the
 worst start, in which all four channels hold both buffers of a page program and
 their PHYs take the first data word in the same cycle, the bench measured
 7,891 MB/s over eight programs per channel (run ``+test=lane_rate
-+then=worst_start``, commit e81e36f). With the PHYs at the NV-DDR3 pace the same
-start left no PHY waiting for a data word (``+test=worst_start_paced``, run by
-hand and not in the sign-off list).
++then=worst_start``, commit e81e36f). From that start at the NV-DDR3 pace a PHY
+can wait for data words during the first pages. In steady traffic no PHY waits
+(``+test=paced``).
 
 Descriptors and completion records
 ----------------------------------
@@ -336,14 +337,20 @@ offset bits  field
              error, 5 data read error, 6 aborted, 7 invalid opcode
 0x10   15    DONE, always 1
 0x10   31:16 SEQ: count of records of this channel before this one, modulo 2^16
-0x14   7:0   CRC_MASK: codewords whose CRC did not match (page read)
-0x14   15:8  UNCORR_MASK: codewords that the codec could not correct (page read)
+0x14   7:0   CRC_MASK: codewords whose CRC did not match (page read, zero in a
+             CODE 6 record and in the second record of a data write error)
+0x14   15:8  UNCORR_MASK: codewords that the codec could not correct (page
+             read, zero in a CODE 6 record and in the second record of a data
+             write error)
 0x18   23:0  ROW, as in the descriptor
-0x1C         zero
 ====== ===== =================================================================
 
+Bits that the table does not list are zero.
+
 A page read with a bad codeword still writes all 14,336 bytes. CODE then gives
-the worst error, with uncorrectable (3) ahead of CRC error (2).
+the worst error, with uncorrectable (3) ahead of CRC error (2). A page program
+whose host read fails still programs the page with the data returned, and ends
+with CODE 5.
 
 The descriptor protocol
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,50 +368,59 @@ descriptor i.
 3. The channel fetches descriptor i only while i < AVAIL. It takes the address
    of descriptor i + 1 from the copy of descriptor i that it fetched, except
    when that fetch was issued before the doorbell that made i + 1 available. It
-   then fetches the first 16 bytes of descriptor i again and takes NEXT from that
+   then fetches descriptor i again (the re-fetch) and takes NEXT from that
    second copy, which firmware has linked by then. Whether descriptor i + 1 was
    available is decided from AVAIL as it was no later than the cycle in which
-   the fetch of descriptor i is accepted on AR, so a doorbell counted after that
-   cycle always leads to the second fetch. The second copy updates only the
-   fetch address, never the cached descriptor.
+   the read of bytes 0 to 15 of descriptor i is accepted on AR, so a doorbell
+   counted after that cycle always leads to the re-fetch. The second copy
+   updates only the fetch address, never the cached descriptor.
 4. The channel runs the descriptors of its list one after another in list order,
    with up to OPQ_DEPTH operations queued behind the one on the NAND bus.
-5. Each descriptor ends with its completion record. Records of one channel are
-   written in list order. The error record of case 6 follows the first record
-   of its descriptor and comes before the record of every later descriptor of
-   the channel, because a record is issued only after every data write of the
-   earlier descriptors of its channel has had its response. Firmware owns a
-   descriptor again once it has read DONE in its record and in the record of
-   the descriptor after it. Until then the block may still read the
-   descriptor's NEXT, so firmware writes nothing in the last descriptor of the
-   list except the link to a new one.
-6. If a data write of a page read that already has its record returns SLVERR or
-   DECERR, the channel writes a second record for the same descriptor with CODE 4
-   and halts.
+5. Each descriptor ends with its completion record. A record is selected for
+   writing at least 2 clk_h before its address is issued. Records of one channel
+   are written in list order. The second record of case 6 follows the first
+   record of its descriptor and comes before the record of every later
+   descriptor of the channel, because a record is issued only after every data
+   write of the earlier descriptors of its channel has had its response.
+   Firmware owns a descriptor again once it has read DONE in its record and in
+   the record of the descriptor after it. Until then the block may still read
+   the descriptor's NEXT, so firmware writes nothing in the last descriptor of
+   the list except the link to a new one.
+6. If a data write of a page read whose record has been selected for writing
+   returns SLVERR or DECERR, the channel writes a second record for the same
+   descriptor with CODE 4 and halts.
 
 A page read's record is written after all the data writes of the page, on the
-same write ID, and its write address is issued at most 5 clk_h cycles after the
+same write ID. Its write address is issued at most 5 clk_h cycles after the
 codec's last beat of the page's last codeword has been taken, when the write
 address channel is free and no data write of an earlier descriptor of the
-channel still waits for its response. Under HOLD, or when a data write error
-arrives before the record is issued, the one record carries CODE 4. With CONTROL.HOLD set, the record waits instead until
-every data write of the page has had its response. A page program or block
-erase completes after its status word. A CODE other than 0 halts the channel.
+channel still waits for its response. With CONTROL.HOLD set, the record waits
+instead until every data write of the page has had its response. HOLD is read
+when the page read's record is due. Under HOLD every data write error of the
+page, and otherwise one that arrives before the record is selected for writing,
+gives the one record CODE 4. A page program or block erase completes after its
+status word. A CODE other than 0 halts the channel.
 
-A descriptor fetch answered with an RRESP other than OKAY halts the channel
-with CODE 5 in STATUS and raises INT_STATUS.ERROR. That descriptor gets no
-record and is not counted as taken.
+A descriptor fetch or re-fetch answered with an RRESP other than OKAY halts the
+channel with CODE 5 in STATUS and raises INT_STATUS.ERROR. A descriptor whose
+fetch fails gets no record and is not counted as taken.
 
-A halted channel fetches and starts no new descriptor. Operations already queued
-still run and write their records. A descriptor whose fetch is in flight when
-the channel halts is not started and gets no record. Firmware restarts it by clearing ENABLE,
-waiting for STATUS.ACTIVE to fall, writing HEAD and setting ENABLE.
+A halted channel requests no descriptor fetch. A halt drops, with no record,
+every fetched descriptor not yet queued for the NAND bus. Up to OPQ_DEPTH + 1
+queued operations still start and write their records. A fetch requested before
+a halt or before ENABLE is cleared may still be issued after it. Its descriptor
+is not started and gets no record, and ACTIVE stays 1 until the fetch ends. A
+channel holds up to 62 fetched descriptors that have no record yet. Firmware
+restarts a halted channel by clearing ENABLE, waiting for STATUS.ACTIVE to fall,
+writing HEAD and setting ENABLE.
 
 Ordering on the AXI port
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Host data reads use ARID 0. Descriptor fetches of channel c use ARID 4 + c.
   Every write, data and record alike, uses AWID 0.
+* A descriptor is fetched as two single-beat reads, bytes 16 to 31 first. The
+  re-fetch reads bytes 0 to 15 in one beat.
 * Data bursts never cross a 4 KiB boundary and have at most 16 beats. The first
   and last write beat of a run carry partial strobes; read beats are whole and
   the block drops bytes outside the page.
@@ -413,6 +429,9 @@ Ordering on the AXI port
   that codeword, and holds R beats back with rready low while its
   host-to-core FIFO is full.
 * The block takes R beats of any ID in any order and B responses in order.
+* Every write burst holds one of eight write tracking entries from its address
+  to its response. Data bursts hold at most seven of them, so one is always
+  free for a record.
 * The block never waits for an R beat before it offers a W beat, nor for a
   write response before it offers a read address, apart from CONTROL.HOLD.
 * With CONTROL.HOLD clear, a record is visible after its page data only if the
@@ -437,8 +456,8 @@ address   name         type fields
 0x004     VERSION      RO   0x00010000
 0x008     CONFIG       RO   bits 7:0: OPQ_DEPTH; bits 15:8: number of channels (4)
 +0x00     CONTROL      RW   bit 0 ENABLE, bit 1 HOLD
-+0x04     STATUS       RO   bit 0 ACTIVE, bit 1 HALTED, bits 7:4 CODE of the record
-                            that halted the channel
++0x04     STATUS       RO   bit 0 ACTIVE, bit 1 HALTED, bits 7:4 CODE that halted
+                            the channel
 +0x08     HEAD_LO      RW   bits 31:5 of HEAD (bits 4:0 read as zero)
 +0x0C     HEAD_HI      RW   bits 63:32 of HEAD
 +0x10     DOORBELL     WO   bits 15:0 added to AVAIL; reads as zero
@@ -449,16 +468,30 @@ address   name         type fields
                             cycles; reset value 0x04040404
 ========= ============ ==== =================================================
 
+* Only a change of ENABLE from 0 to 1 starts a list. Writing ENABLE as 1 while
+  it is 1 changes HOLD alone.
 * HEAD_LO and HEAD_HI ignore writes while ENABLE is 1.
 * A DOORBELL write while ENABLE is 0 is ignored. AVAIL is held below 2^16, and a
-  doorbell that would pass that limit is ignored.
+  doorbell that would pass that limit is ignored. A doorbell followed at once by
+  clearing ENABLE may or may not start the descriptors that it counts.
+* STATUS.HALTED and CODE are set when the halting record is selected for
+  writing, when both beats of a failed descriptor fetch have arrived, or when
+  the beat of a failed re-fetch arrives. An abort can also halt the channel, as
+  given under Resets. CODE reads 0 while HALTED is 0. HALTED is cleared when
+  ENABLE is set.
 * ACTIVE is 1 while ENABLE is 1, while any descriptor of the channel is in
   flight, and while any write of the channel waits for its response.
+* A read whose address phase is in the data phase of a write shows STATUS and
+  COUNTS from before that write. A read one clk_h later shows its effect.
+* COUNTS.AVAIL reads 0 while ENABLE is 0. A record is counted in COUNTS from
+  its selection for writing.
 * INT_STATUS.DONE is set by every record whose descriptor has IRQ set, and
-  ERROR by every record with CODE other than 0. irq[c] is high while
-  INT_STATUS & INT_ENABLE of channel c is not zero.
-* TIMING is read by the channel when an operation starts. Values of 0 give no
-  wait.
+  ERROR by every record written with a CODE other than 0, both when the
+  record's write response arrives. A failed descriptor fetch sets ERROR when
+  its second beat arrives, and a failed re-fetch when its beat arrives. irq[c]
+  is high while INT_STATUS & INT_ENABLE of channel c is not zero.
+* TIMING is read when the channel takes the operation for its NAND bus, after
+  the previous operation there has ended. Values of 0 give no wait.
 * An access in the same cycle as a doorbell from another master does not exist,
   because AHB-Lite has one master. Two doorbells to one channel add.
 
@@ -470,7 +503,8 @@ through a synchronizer, within 3 cycles of that domain's clock. The reset of
 each domain clears all the state of that domain. Because the three domains
 share every operation, the reset of any one domain also aborts all work in the
 other two: each of them drops its queues and jobs while that reset is in effect,
-and returns to idle without touching its registers.
+apart from the AXI transfers given below, and returns to idle without touching
+its registers.
 
 =========== =================================================================================
 reset       effect while it is in effect, and after
@@ -484,23 +518,47 @@ rst_h_n     The AHB slave answers every NONSEQ or SEQ transfer with the two-cycl
             rst_h_n is high again and every accepted burst has ended. Descriptors in flight
             get no record.
 rst_core_n  codec_flush is high, codec_tx_valid and codec_rx_ready are low. Every page buffer
-            is freed. Every descriptor that its channel has fetched and not completed is
-            ended by the clk_h domain with a record of CODE 6 (aborted), which halts the
-            channel.
+            is freed. Every descriptor queued for the NAND bus and not completed is ended by
+            the clk_h domain with a record of CODE 6 (aborted), which halts the channel.
+            Fetched descriptors not yet queued, and those whose fetch is in flight, get no
+            record.
 rst_q_n     Every phyN_flush is high, tx_valid and rx_ready are low and ce_n is all ones.
-            Descriptors in flight end with CODE 6 as for rst_core_n.
+            Descriptors are ended as for rst_core_n.
 =========== =================================================================================
 
 While any reset is in effect, codec_flush and every phyN_flush are high, and
 no descriptor is fetched or started. From 24 clk_core cycles after rst_core_n or
 rst_q_n is asserted until it is released, the AXI port starts no descriptor
-fetch, host data read or data write burst; only the CODE 6 records are written. A descriptor whose record is written
-while another domain is in reset gets CODE 6.
+fetch, host data read or data write burst. Only record addresses are issued.
+
+rst_core_n and rst_q_n do not reset the clk_h domain. Across them the AXI port
+and the records of every channel follow these rules:
+
+* Host reads open at the reset are completed on the AXI port. Their beats are
+  taken and dropped.
+* Data writes issued before the reset keep their responses, which the channel
+  still counts. Beats of an issued data burst that the reset loses are written
+  with WSTRB zero.
+* A data write error of a page read whose record has been selected for writing
+  still gives the second record with CODE 4, before the records of later
+  descriptors.
+* The CODE 6 records of a channel are written only after every data write of
+  that channel has had its response.
+* A record selected for writing before the abort whose beat has not yet been
+  passed to the AXI port's write data path is written with CODE 6, and sets
+  HALTED and CODE 6 in STATUS. A second record keeps CODE 4.
+
+A page read's record therefore carries CODE 0, 2 or 3 only where every byte of
+its page was written before it.
+
+A reset can end an operation while its die is busy. The first word of an
+operation waits until rb_n of its chip enable is high.
 
 Each reset must be held low for at least 32 clk_q cycles (128 clk_core cycles).
 That covers 3 cycles of its own synchronizer, the slowest domain observing it, the
 8 clk_q cycles of flush and the clearing of every queue between domains. Every
-port shows a reset at most 24 clk_core cycles after it is asserted.
+port shows a reset at most 24 clk_core cycles after it is asserted. Until a
+port shows a reset, ce_n may stay low after the operation's last word.
 
 At power-up all three resets are low. Firmware's clock controller then pulses
 clk_div_sync at least once, holds the resets for 32 clk_q cycles after the pulse,

@@ -781,9 +781,10 @@ The worst start is measured as well (+then=worst_start after +test=lane_rate).
 All four channels hold both buffers of a page program, and their PHYs take the
 first data word in the same cycle. Over eight programs a channel the bench
 measured 7,891 MB/s at one word per clk_q, with 32 data slots of channel 3
-waiting, at commit e81e36f. At the NV-DDR3 pace no PHY waited
-(+test=worst_start_paced, a run by hand that the sign-off list leaves out).
-The three-ahead miss therefore costs throughput only at the start.
+waiting, at commit e81e36f. From that start at the NV-DDR3 pace a PHY can
+wait for data words during the first pages, as the case of three codewords
+ahead predicts. The three-ahead miss therefore costs throughput only at the
+start.
 
 The sustained workload (+test=workload) runs all four channels with back-to-back
 page programs and reads, mixed half and half, and prints
