@@ -429,9 +429,10 @@ Ordering on the AXI port
   that codeword, and holds R beats back with rready low while its
   host-to-core FIFO is full.
 * The block takes R beats of any ID in any order and B responses in order.
-* Every write burst holds one of eight write tracking entries from its address
-  to its response. Data bursts hold at most seven of them, so one is always
-  free for a record.
+* Every write burst holds one of sixteen write tracking entries from its
+  address to its response. Data bursts hold at most eight of them, and the
+  others cover the two records that each channel can have open, so a record
+  never waits for an entry.
 * The block never waits for an R beat before it offers a W beat, nor for a
   write response before it offers a read address, apart from CONTROL.HOLD.
 * With CONTROL.HOLD clear, a record is visible after its page data only if the

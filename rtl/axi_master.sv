@@ -2,7 +2,8 @@
 module axi_master
   import nfc_pkg::*;
 #(
-  parameter int TRACK_DEPTH = 8,        // write bursts between AW and B, power of two
+  parameter int DATA_DEPTH = 8,         // data bursts between AW and B
+  parameter int TRACK_DEPTH = 16,       // all write bursts between AW and B, power of two
   parameter int READ_AHEAD = 64         // host data read beats that the requester keeps open
 ) (
   input  logic                 clk,
@@ -407,10 +408,11 @@ module axi_master
   logic [TAG_W-1:0] aw_port_tag;
   logic         aw_port_last;
 
-  // Data bursts leave one tracking entry free, so that a record never waits
-  // for a data response to get its address out.
+  // Data bursts take at most DATA_DEPTH entries. The rest cover the two
+  // records that each channel can have open, so a record never waits for a
+  // data response to get its address out.
   assign record_request = record_aw_valid && !drain;
-  assign data_request = data_aw_valid && !quiet && data_tracked < (TRACK_W + 1)'(TRACK_DEPTH - 1);
+  assign data_request = data_aw_valid && !quiet && data_tracked < (TRACK_W + 1)'(DATA_DEPTH);
   assign aw_in_fire = (record_request || data_request) && aw_skid_free;
   assign record_aw_ready = record_request && aw_skid_free;
   assign data_aw_ready = data_request && !record_request && aw_skid_free;
@@ -715,6 +717,7 @@ module axi_master
   always @(posedge clk) reset_seen <= reset_seen || reset_all_h;
 
   data_count_bound: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || data_count <= DATA_COUNT_W'(READ_AHEAD));
+  record_never_waits: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !(track_full && record_aw_valid));
   b_in_order: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !b_valid || b_pointer != w_pointer);
   r_expected: assert property (@(posedge clk) disable iff (!reset_seen) reset_all_h || !(r_valid && r_descriptor) || descriptor_count[r_id[1:0]] != 2'd0);
 
