@@ -74,15 +74,15 @@
     "plusargs": [
       "+test=workload",
       "+test=lane_rate +then=worst_start",
-      "+test=paced",
-      "+test=directed",
+      "+test=paced +then=reset_busy",
+      "+test=directed +then=read_bound",
       "+test=errors",
-      "+test=divider",
+      "+test=divider +then=reset_active",
       "+test=reset_alone",
       "+test=reset_crossing",
       "+test=reset_data",
-      "+test=reset_release",
-      "+test=ordering",
+      "+test=reset_release +then=reset_writes",
+      "+test=ordering +then=reset_reads",
       "+test=stress"
     ]
   },

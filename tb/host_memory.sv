@@ -40,6 +40,9 @@ module host_memory
 
   // SETTINGS
   int latency_cycles = 50;              // clk_h cycles from address to first R beat or to B
+  int read_latency = -1;                // clk_h cycles from AR to the first R beat, latency_cycles if negative
+  int read_spread = 0;                  // up to this many clk_h cycles more on each read, at random
+  int write_latency = -1;               // clk_h cycles from the last W beat to B, latency_cycles if negative
   bit reorder = 1'b1;                   // serve the IDs in random order
   bit interleave = 1'b0;                // interleave R beats of different IDs
   int stall_percent = 0;                // random low cycles of awready, wready and arready
@@ -63,6 +66,8 @@ module host_memory
     int responses;
     int bytes_written;
     int fetches;
+    int errors;                         // error responses given
+    realtime last_response;
   } region_t;
   region_t regions [$];
 
@@ -130,6 +135,7 @@ module host_memory
   int error_responses = 0;
   realtime error_response_time = 0.0;   // last B handshake with an error
   int data_beats = 0;
+  realtime aw_valid_time = -1.0;        // last edge with AWVALID high, set after the record checks of the edge
 
   // reset state of the clk_h domain as seen at the port
   int reset_edges = 0;
@@ -243,6 +249,8 @@ module host_memory
     region.responses = 0;
     region.bytes_written = 0;
     region.fetches = 0;
+    region.errors = 0;
+    region.last_response = 0.0;
     regions.push_back(region);
     return regions.size() - 1;
   endfunction
@@ -284,6 +292,20 @@ module host_memory
     return regions[index].bytes_written;
   endfunction
 
+  function automatic int write_errors(int owner);
+    int index;
+    index = find_owner_region(owner, REGION_DEST);
+    if (index < 0) return 0;
+    return regions[index].errors;
+  endfunction
+
+  function automatic realtime last_response(int owner);
+    int index;
+    index = find_owner_region(owner, REGION_DEST);
+    if (index < 0) return 0.0;
+    return regions[index].last_response;
+  endfunction
+
   function automatic int descriptor_fetches(int owner);
     int index;
     index = find_owner_region(owner, REGION_DESC);
@@ -297,6 +319,15 @@ module host_memory
     count = 0;
     for (int index = 0; index < responses.size(); index++) begin
       if (responses[index].resp != 2'b00) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int open_reads(logic [2:0] id);
+    int count;
+    count = 0;
+    for (int index = 0; index < reads.size(); index++) begin
+      if (reads[index].id == id) count++;
     end
     return count;
   endfunction
@@ -377,7 +408,8 @@ module host_memory
     burst.addr = araddr;
     burst.length = int'(arlen);
     burst.id = arid;
-    burst.ready_cycle = cycle + longint'(latency_cycles);
+    burst.ready_cycle = cycle + longint'(read_latency < 0 ? latency_cycles : read_latency);
+    if (read_spread > 0) burst.ready_cycle += longint'($urandom_range(0, read_spread));
     burst.sent = 0;
     burst.resp = take_injection(araddr, (int'(arlen) + 1) * 16, 1'b0);
     burst.serial = serial_count++;
@@ -490,7 +522,7 @@ module host_memory
     if (beat == writes[0].length) begin
       response.id = 3'd0;
       response.resp = writes[0].resp;
-      response.ready_cycle = cycle + longint'(latency_cycles);
+      response.ready_cycle = cycle + longint'(write_latency < 0 ? latency_cycles : write_latency);
       response.region = writes[0].record ? -1 : region;
       response.first = writes[0].addr;
       response.after = writes[0].addr + 64'(writes[0].length + 1) * 64'd16;
@@ -614,6 +646,7 @@ module host_memory
         if (index >= 0 && regions[index].kind == REGION_DESC && awaddr == regions[index].base + 64'h10)
           jihlava_nfc_tb.sb.record_address_seen(regions[index].base, regions[index].channel);
       end
+      if (awvalid) aw_valid_time = $realtime;
 
       // address and data channels
       if (awvalid && awready) accept_write();
@@ -651,7 +684,11 @@ module host_memory
 
       // B channel, in order
       if (bvalid && bready) begin
-        if (responses[0].region >= 0) regions[responses[0].region].responses++;
+        if (responses[0].region >= 0) begin
+          regions[responses[0].region].responses++;
+          regions[responses[0].region].last_response = $realtime;
+          if (bresp != 2'b00) regions[responses[0].region].errors++;
+        end
         if (bresp != 2'b00) error_response_time = $realtime;
         responses.pop_front();
       end

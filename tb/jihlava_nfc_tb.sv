@@ -1847,6 +1847,378 @@ module jihlava_nfc_tb;
     quiet_all();
   endtask
 
+  // MODEL SETTINGS FOR A TEST THAT FOLLOWS ANOTHER
+  task automatic default_models();
+    memory.latency_cycles = int'(host_latency_ns / (2.0 * period_ns) + 0.5);
+    memory.read_latency = -1;
+    memory.read_spread = 0;
+    memory.write_latency = -1;
+    memory.reorder = 1'b1;
+    memory.interleave = 1'b0;
+    memory.stall_percent = 0;
+    memory.hold_w = 1'b0;
+    memory.hold_aw = 1'b0;
+    memory.hold_b = 1'b0;
+    codec.latency = 16;
+    codec.tx_stall_percent = 0;
+    codec.rx_stall_percent = 0;
+    codec.always_ready = 1'b0;
+    codec.capacity = 1024;
+    codec.measure_run = 1'b0;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      set_phy(channel, 1'b0, 1'b0, 0, 0);
+      firmware.set_timing(channel, TIMING_RESET);
+    end
+  endtask
+
+  task automatic wait_answered(input real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (memory.outstanding() != 0) begin
+      if ($realtime - start > limit_ns) fail($sformatf("%0d AXI transfers still open %0.0f ns after the reset",
+                                                       memory.outstanding(), limit_ns));
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  task automatic restart_erase(input int channel, input int serial);
+    int id;
+    firmware.start_channel(channel, 2'b00, 1'b0);
+    sb.add(channel, OPCODE_ERASE, 3, make_row(150, serial, channel), 1'b0, id);
+    firmware.ring(channel);
+    firmware.wait_settled(channel, 20000.0);
+    firmware.check_quiet(channel);
+  endtask
+
+  // OPEN HOST READS AT A RESET
+  // Host memory answers within 1 to 4 clk_h cycles, so the read-ahead of a page program turns into single-beat
+  // reads, 61 of them open at the port once the stream has settled. The reset is asserted then.
+  task automatic reads_episode(input logic [2:0] mask, input int channels, input int delay, input int serial);
+    int id;
+    realtime start;
+    memory.read_latency = 1;
+    memory.read_spread = 3;
+    for (int channel = 0; channel < channels; channel++) begin
+      firmware.start_channel(channel, 2'b00, 1'b0);
+      sb.add(channel, OPCODE_PROGRAM, channel, make_row(124, serial, channel), 1'b0, id);
+    end
+    ring_all();
+    start = $realtime;
+    while (memory.open_reads(3'd0) < 61) begin
+      if ($realtime - start > 3000.0) fail("the page programs never had 61 host reads open");
+      @(posedge clk_core);
+    end
+    core_cycles(delay);
+    note($sformatf("%0d host reads of ID 0 open at reset %b", memory.open_reads(3'd0), mask));
+    reset_pulse(mask, 200);
+    recover(mask);
+    memory.read_latency = -1;
+    memory.read_spread = 0;
+
+    // every read open at the reset is answered and its beats taken
+    start = $realtime;
+    while (memory.open_reads(3'd0) != 0) begin
+      if ($realtime - start > 2000.0)
+        fail($sformatf("%0d host reads of ID 0 still open 2,000 ns after the release (rvalid %0d, rready %0d)",
+                       memory.open_reads(3'd0), m_axi_rvalid, m_axi_rready));
+      @(posedge clk_core);
+    end
+    for (int channel = 0; channel < channels; channel++) restart_erase(channel, serial);
+  endtask
+
+  task automatic test_reset_reads();
+    default_models();
+    sweep_count = 2;
+    for (int delay = 0; delay < sweep_count; delay++) reads_episode(3'b100, 1, delay, delay);
+    for (int delay = 0; delay < sweep_count; delay++) reads_episode(3'b001, channel_count, delay, delay + 2);
+  endtask
+
+  // ACTIVE AFTER THE CODE 6 RECORDS
+  // The memory holds the write responses of the first two records of channel 3, so its last record is selected
+  // right after they are given. The reset starts in a phase-0 cycle, and the sweep moves that point over the last
+  // clk_h cycles of the abort.
+  task automatic active_episode(input logic [2:0] mask, input int offset, input int serial);
+    int ids [4];
+    logic [31:0] status;
+    realtime start;
+    memory.read_latency = 8;
+    firmware.start_channel(3, 2'b00, 1'b0);
+    sb.add(3, OPCODE_READ, 0, make_row(126, serial, 1), 1'b0, ids[0]);
+    sb.add(3, OPCODE_READ, 1, make_row(126, serial, 2), 1'b0, ids[1]);
+    sb.add(3, OPCODE_ERASE, 2, make_row(126, serial, 0), 1'b0, ids[2]);
+    sb.add(3, OPCODE_READ, 3, make_row(126, serial, 3), 1'b0, ids[3]);
+    firmware.ring(3);
+    start = $realtime;
+    while (memory.descriptor_fetches(ids[3]) < 2 || memory.open_reads(3'd7) != 0) begin
+      if ($realtime - start > 5000.0) fail("the four descriptors of channel 3 were not fetched");
+      @(posedge fabric_clk);
+    end
+    fabric_cycles(40);
+    do @(posedge fabric_clk); while (phase != 2'd0);
+    memory.hold_b = 1'b1;
+    fork
+      reset_pulse(mask, 200);
+      begin
+        core_cycles(200 + offset);
+        memory.hold_b = 1'b0;
+      end
+    join
+    recover(mask);
+    memory.read_latency = -1;
+    for (int index = 0; index < 4; index++) firmware.wait_record(ids[index], 5000.0);
+    wait_answered(2000.0);
+
+    // ENABLE cleared with every record answered
+    firmware.write_reg(channel_register(3, CH_CONTROL), 32'd0);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      firmware.read_reg(channel_register(3, CH_STATUS), status);
+      if (!status[0]) break;
+      fabric_cycles(8);
+    end
+    if (status[0])
+      fail($sformatf("channel 3 STATUS %h: ACTIVE stays 1 with ENABLE clear, %s", status,
+                     "every record answered and no transfer open"));
+    restart_erase(3, serial);
+  endtask
+
+  task automatic test_reset_active();
+    default_models();
+    sweep_count = -3;
+    for (int offset = -6; offset <= sweep_count; offset++) active_episode(3'b001, offset, offset + 10);
+    sweep_count = 7;
+    for (int offset = 4; offset <= sweep_count; offset++) active_episode(3'b100, offset, offset + 20);
+  endtask
+
+  // PAGE READ WRITES ACROSS A RESET
+  // The fabric holds wready low from the codec's last beat of the page, so the record address is taken while the
+  // last data burst, of 3 beats, still waits in the block. The reset follows the record address.
+  task automatic writes_held(input logic [2:0] mask, input int delay, input int release_at, input int serial);
+    int id;
+    int erase;
+    logic [63:0] key;
+    realtime start;
+    firmware.start_channel(0, 2'b00, 1'b0);
+    sb.host_offset = 40;
+    sb.add(0, OPCODE_READ, 0, make_row(132, serial, 1), 1'b0, id);
+    sb.host_offset = -1;
+    sb.add(0, OPCODE_ERASE, 1, make_row(132, serial, 0), 1'b0, erase);
+    firmware.ring(0);
+    key = sb.user_word(sb.descs[id].page, CODEWORDS - 1, 0);
+    start = $realtime;
+    while (!codec.decode_done.exists(key)) begin
+      if ($realtime - start > 20000.0) fail("the codec never returned the last codeword of the page read");
+      @(posedge clk_core);
+    end
+    memory.hold_w = 1'b1;
+    start = $realtime;
+    while (sb.descs[id].address_time == 0.0) begin
+      if ($realtime - start > 2000.0) fail("the record address of the page read was not issued while wready was low");
+      @(posedge clk_core);
+    end
+    core_cycles(delay);
+    fork
+      reset_pulse(mask, 200);
+      begin
+        core_cycles(release_at);
+        memory.hold_w = 1'b0;
+      end
+    join
+    recover(mask);
+    firmware.wait_record(id, 5000.0);
+    firmware.wait_record(erase, 5000.0);
+    note($sformatf("page read held across reset %b: record CODE %0d with %0d of 14,336 bytes written", mask,
+                   sb.descs[id].first_code, memory.bytes_written(id)));
+    wait_answered(5000.0);
+    restart_erase(0, serial);
+  endtask
+
+  // Page reads on every channel, with rst_q_n asserted shortly after the codec's last beat of channel 0, so that
+  // the record address of that page comes while the reset is in effect.
+  task automatic writes_late_record(input int delay, input int serial);
+    int ids [CHANNELS];
+    logic [63:0] key;
+    realtime start;
+    for (int channel = 0; channel < channel_count; channel++) begin
+      firmware.start_channel(channel, 2'b00, 1'b0);
+      sb.add(channel, OPCODE_READ, channel, make_row(133, serial, channel), 1'b0, ids[channel]);
+    end
+    ring_all();
+    key = sb.user_word(sb.descs[ids[0]].page, CODEWORDS - 1, 0);
+    start = $realtime;
+    while (!codec.decode_done.exists(key)) begin
+      if ($realtime - start > 30000.0) fail("the codec never returned the last codeword of channel 0");
+      @(posedge clk_core);
+    end
+    core_cycles(delay);
+    reset_pulse(3'b100, 200);
+    recover(3'b100);
+    for (int channel = 0; channel < channel_count; channel++) firmware.wait_record(ids[channel], 5000.0);
+    note($sformatf("page read of channel 0: record address %0.0f ns after the codec's last beat, CODE %0d",
+                   sb.descs[ids[0]].address_time - codec.decode_done[key], sb.descs[ids[0]].first_code));
+    wait_answered(5000.0);
+    for (int channel = 0; channel < channel_count; channel++) restart_erase(channel, serial);
+  endtask
+
+  // A page read whose last data write fails, every write answered 150 clk_h after its last beat, with an erase and
+  // a page read behind it. The reset comes just after its first record, so the failed response arrives inside it.
+  task automatic writes_lost_error(input logic [2:0] mask, input int serial);
+    int first;
+    int erase;
+    int second;
+    realtime start;
+    memory.write_latency = 150;
+    firmware.start_channel(1, 2'b00, 1'b0);
+    sb.add(1, OPCODE_READ, 0, make_row(134, serial, 1), 1'b0, first);
+    sb.inject_write_error(first, 2'b11, PAGE_USER_BYTES - 1);
+    sb.add(1, OPCODE_ERASE, 1, make_row(134, serial, 0), 1'b0, erase);
+    sb.add(1, OPCODE_READ, 2, make_row(134, serial, 2), 1'b0, second);
+    firmware.ring(1);
+    firmware.wait_record(first, 20000.0);
+    core_cycles(6);
+    reset_pulse(mask, 200);
+    recover(mask);
+    start = $realtime;
+    while (memory.write_errors(first) == 0) begin
+      if ($realtime - start > 3000.0) fail("the failed data write of the page read was never answered");
+      @(posedge fabric_clk);
+    end
+    start = $realtime;
+    while (sb.descs[first].records < 2) begin
+      if ($realtime - start > 2000.0)
+        fail($sformatf("no second record (CODE 4) of page read %h within 2,000 ns of its DECERR response",
+                       sb.descs[first].addr));
+      @(posedge fabric_clk);
+    end
+    wait_answered(5000.0);
+    memory.write_latency = -1;
+    restart_erase(1, serial);
+  endtask
+
+  // A page read whose data writes are answered 150 clk_h late, with three erases behind it. The reset comes while
+  // its writes wait for their responses.
+  task automatic writes_early_records(input logic [2:0] mask, input int serial);
+    int ids [4];
+    realtime start;
+    memory.write_latency = 150;
+    firmware.start_channel(2, 2'b00, 1'b0);
+    sb.add(2, OPCODE_READ, 0, make_row(136, serial, 1), 1'b0, ids[0]);
+    for (int index = 1; index < 4; index++) begin
+      sb.add(2, OPCODE_ERASE, index, make_row(136, serial, 8 * index), 1'b0, ids[index]);
+    end
+    firmware.ring(2);
+    start = $realtime;
+    while (memory.writes_unanswered(ids[0]) < 4) begin
+      if ($realtime - start > 20000.0) fail("the page read never had data writes waiting for their responses");
+      @(posedge fabric_clk);
+    end
+    reset_pulse(mask, 200);
+    recover(mask);
+    for (int index = 0; index < 4; index++) firmware.wait_record(ids[index], 5000.0);
+    wait_answered(5000.0);
+    memory.write_latency = -1;
+    restart_erase(2, serial);
+  endtask
+
+  task automatic test_reset_writes();
+    default_models();
+    sb.reset_rules = 1'b1;
+    writes_held(3'b001, 0, 20, 0);
+    writes_held(3'b100, 4, 30, 1);
+    writes_late_record(14, 2);
+    writes_lost_error(3'b001, 3);
+    writes_early_records(3'b001, 4);
+    sb.reset_rules = 1'b0;
+  endtask
+
+  // NAND OPERATIONS AFTER A RESET
+  // The die of chip enable 1 on channel 1 stays busy for 1,000 clk_q cycles after the confirm of the interrupted
+  // operation. The next operation, after the restart, goes to the same chip enable and must wait for rb_n.
+  task automatic busy_episode(input logic [2:0] mask, input int interrupted, input int delay, input int serial);
+    int id;
+    realtime start;
+    firmware.start_channel(1, 2'b00, 1'b0);
+    set_phy(1, 1'b0, 1'b0, 0, 1000);
+    phy1.check_busy = 1'b1;
+    sb.add(1, interrupted, 1, make_row(138, serial, 1), 1'b0, id);
+    firmware.ring(1);
+    start = $realtime;
+    while (phy1.busy_end[1] <= phy1.cycle) begin
+      if ($realtime - start > 20000.0) fail("the operation on chip enable 1 never reached its confirm");
+      @(posedge phy_clk);
+    end
+    set_phy(1, 1'b0, 1'b0, 0, 0);
+    core_cycles(delay);
+    reset_pulse(mask, 200);
+    recover(mask);
+    firmware.start_channel(1, 2'b00, 1'b0);
+    sb.add(1, OPCODE_ERASE, 1, make_row(139, serial, 0), 1'b0, id);
+    firmware.ring(1);
+    firmware.wait_settled(1, 20000.0);
+    firmware.check_quiet(1);
+    phy1.check_busy = 1'b0;
+  endtask
+
+  task automatic test_reset_busy();
+    default_models();
+    busy_episode(3'b001, OPCODE_PROGRAM, 100, 0);
+    busy_episode(3'b100, OPCODE_ERASE, 0, 1);
+    busy_episode(3'b010, OPCODE_READ, 40, 2);
+  endtask
+
+  // READ RECORD BOUND
+  // One page read alone, its data writes answered late and awready and wready always high.
+  task automatic bound_alone(input int latency, input int serial);
+    int id;
+    memory.write_latency = latency;
+    firmware.start_channel(0, 2'b00, 1'b0);
+    sb.add(0, OPCODE_READ, 0, make_row(140, serial, 1), 1'b0, id);
+    sb.descs[id].bound = 1'b1;
+    firmware.ring(0);
+    firmware.wait_record(id, 20000.0);
+    wait_answered(2000.0);
+    firmware.wait_settled(0, 1000.0);
+    firmware.check_quiet(0);
+    memory.write_latency = -1;
+  endtask
+
+  // Page reads on channels 0 and 1 at 256-byte alignment, every write answered 4 clk_h after its last beat, the
+  // second read started a set time after the first, so that one record is due while the other channel streams its
+  // page data.
+  task automatic bound_pair(input int delay, input int serial);
+    int ids [2];
+    memory.write_latency = 4;
+    sb.host_offset = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      firmware.start_channel(channel, 2'b00, 1'b0);
+      sb.add(channel, OPCODE_READ, channel, make_row(141, serial, channel), 1'b0, ids[channel]);
+      sb.descs[ids[channel]].bound_free = 1'b1;
+    end
+    sb.host_offset = -1;
+    firmware.ring(0);
+    core_cycles(delay);
+    firmware.ring(1);
+    for (int channel = 0; channel < 2; channel++) firmware.wait_record(ids[channel], 20000.0);
+    wait_answered(2000.0);
+    for (int channel = 0; channel < 2; channel++) begin
+      firmware.wait_settled(channel, 1000.0);
+      firmware.check_quiet(channel);
+    end
+    memory.write_latency = -1;
+  endtask
+
+  task automatic test_read_bound();
+    int first;
+    default_models();
+    first = sb.bound_checked;
+    bound_alone(140, 0);
+    bound_alone(260, 1);
+    if (sb.bound_checked != first + 2) fail("the record bound of the page reads alone was not measured");
+    bound_pair(240, 2);
+    if (sb.bound_checked == first + 2) fail("no record of the two channels was issued with the write address channel free");
+    note($sformatf("read record bound: %0d records measured, worst %0d clk_h cycles in the run", sb.bound_checked - first,
+                   sb.bound_worst));
+  endtask
+
   // RUN
   string test_name = "workload";
   real host_latency_ns = 100.0;
@@ -1889,6 +2261,11 @@ module jihlava_nfc_tb;
       "reset_release": test_reset_release();
       "ordering": test_ordering();
       "stress": test_stress();
+      "reset_reads": test_reset_reads();
+      "reset_active": test_reset_active();
+      "reset_writes": test_reset_writes();
+      "reset_busy": test_reset_busy();
+      "read_bound": test_read_bound();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -27,6 +27,7 @@ module phy_nand_model
   int stall_percent = 0;
   int busy_cycles = 0;                  // array time per operation, in clk_q cycles
   int status_not_ready = 0;             // status reads that return RDY 0 before the real one
+  bit check_busy = 1'b0;                // no operation may start on a chip enable whose rb_n is low
   logic [31:0] timing = TIMING_RESET;
   bit fail_rows [logic [25:0]];         // chip enable and row of operations whose status shows FAIL
 
@@ -238,6 +239,9 @@ module phy_nand_model
         end
         chip = chip_of(ce_n);
         if (chip < 0) fail($sformatf("phy_ce_n %b on the first word of an operation", ce_n));
+        if (check_busy && chip >= 0 && !rb_n[chip])
+          fail($sformatf("CMD %h to chip enable %0d in clk_q cycle %0d, while its rb_n is low until cycle %0d", value,
+                         chip, cycle, busy_end[chip]));
         op_ce = chip < 0 ? 0 : chip;
         op_start_time = $realtime;
         op_kind = value == 8'h00 ? OPCODE_READ : (value == 8'h80 ? OPCODE_PROGRAM : OPCODE_ERASE);

@@ -31,6 +31,8 @@ module scoreboard
     int first_code;
     realtime record_time;
     realtime address_time;              // its first record address on AW
+    bit window;                         // its first record address came while rst_core_n or rst_q_n was in effect
+    bit bound_free;                     // 5 clk_h record bound, unless the AW channel or an earlier write was busy
   } desc_t;
   desc_t descs [$];
 
@@ -42,11 +44,14 @@ module scoreboard
   int seq_base [CHANNELS] = '{default: 0};
   int seq_count [CHANNELS] = '{default: 0};
   int last_id [CHANNELS] = '{default: -1};
+  int list_start [CHANNELS] = '{default: 0};
   logic [63:0] next_addr [CHANNELS];
   bit halted [CHANNELS] = '{default: 1'b0};
   logic [1:0] int_expected [CHANNELS] = '{default: 2'b00};
   int desc_by_addr [logic [63:0]];
   logic [63:0] next_data = DATA_BASE;
+  int host_offset = -1;                 // byte offset of the next page in its 4 KiB block, random if negative
+  bit reset_rules = 1'b0;               // check records against the rules that hold across rst_core_n and rst_q_n
 
   // PAGES
   logic [63:0] page_user [int];
@@ -187,9 +192,11 @@ module scoreboard
     desc.first_code = -1;
     desc.record_time = 0.0;
     desc.address_time = 0.0;
+    desc.window = 1'b0;
+    desc.bound_free = 1'b0;
 
     if (opcode == OPCODE_READ || opcode == OPCODE_PROGRAM) begin
-      desc.host = next_data + 64'($urandom_range(0, 47));
+      desc.host = next_data + 64'(host_offset < 0 ? $urandom_range(0, 47) : host_offset);
       next_data = {desc.host[63:12] + 52'd4, 12'd0};
       for (int offset = -32; offset < PAGE_USER_BYTES + 32; offset++) begin
         jihlava_nfc_tb.memory.poke_byte(desc.host + 64'(offset), 8'(($urandom_range(0, 255))));
@@ -326,6 +333,7 @@ module scoreboard
     end
     record_pos[channel] = list[channel].size();
     exec_pos[channel] = list[channel].size();
+    list_start[channel] = list[channel].size();
     last_id[channel] = -1;
     seq_base[channel] = base;
     seq_count[channel] = 0;
@@ -429,6 +437,8 @@ module scoreboard
     id = desc_by_addr[addr];
     if (descs[id].records > 0) return;
     descs[id].address_time = $realtime;
+    if (reset_rules) reset_rules_at_address(id, channel);
+    if (descs[id].bound_free && descs[id].opcode == OPCODE_READ) free_bound_at_address(id, channel);
     if (descs[id].hold && descs[id].opcode == OPCODE_READ) begin
       if (jihlava_nfc_tb.memory.writes_unanswered(id) != 0 ||
           jihlava_nfc_tb.memory.bytes_written(id) < PAGE_USER_BYTES)
@@ -447,6 +457,54 @@ module scoreboard
                          edges - 1));
       end
     end
+  endfunction
+
+  // A first record waits for every data response of the earlier descriptors of its list, and for the CODE 4 record
+  // of one whose data write failed.
+  function automatic void reset_rules_at_address(int id, int channel);
+    int earlier;
+    if (jihlava_nfc_tb.abort_deep()) descs[id].window = 1'b1;
+    for (int pos = list_start[channel]; pos < list[channel].size(); pos++) begin
+      earlier = list[channel][pos];
+      if (earlier == id) break;
+      if (jihlava_nfc_tb.memory.writes_unanswered(earlier) != 0)
+        fail($sformatf("record address of %h issued while %0d data writes of the earlier page read %h %s",
+                       descs[id].addr, jihlava_nfc_tb.memory.writes_unanswered(earlier), descs[earlier].addr,
+                       "wait for their responses"));
+      if (descs[earlier].expect_second && descs[earlier].records == 1 &&
+          jihlava_nfc_tb.memory.write_errors(earlier) > 0)
+        fail($sformatf("record address of %h issued before the CODE 4 record of %h, whose data write %s", descs[id].addr,
+                       descs[earlier].addr, "was answered with an error"));
+    end
+  endfunction
+
+  // The bound applies where no other write address was valid and no earlier write of the channel was answered
+  // after the codec's last beat.
+  function automatic void free_bound_at_address(int id, int channel);
+    logic [63:0] key;
+    realtime start;
+    int edges;
+    int earlier;
+    bit free;
+    key = user_word(descs[id].page, CODEWORDS - 1, 0);
+    if (!jihlava_nfc_tb.codec.decode_done.exists(key)) begin
+      fail($sformatf("record address of %h issued before the codec returned the last codeword", descs[id].addr));
+      return;
+    end
+    start = jihlava_nfc_tb.codec.decode_done[key];
+    edges = int'(($realtime - start) / (2.0 * jihlava_nfc_tb.period_ns) + 0.49);
+    free = jihlava_nfc_tb.memory.aw_valid_time <= start;
+    for (int pos = list_start[channel]; pos < list[channel].size(); pos++) begin
+      earlier = list[channel][pos];
+      if (earlier == id) break;
+      if (jihlava_nfc_tb.memory.last_response(earlier) > start) free = 1'b0;
+    end
+    if (!free) return;
+    bound_checked++;
+    if (edges - 1 > bound_worst) bound_worst = edges - 1;
+    if (edges - 1 > 5)
+      fail($sformatf("record address of %h issued %0d clk_h cycles after the codec's last beat, over 5, %s",
+                     descs[id].addr, edges - 1, "with the write address channel free"));
   endfunction
 
   // A late record is one whose beat was already offered when rst_h_n took effect.
@@ -498,6 +556,9 @@ module scoreboard
       return;
     end
 
+    if (reset_rules && descs[id].window && code != CODE_ABORT)
+      fail($sformatf("record of %h (opcode %0d) issued while rst_core_n or rst_q_n was in effect has CODE %0d, not 6",
+                     addr, descs[id].opcode, code));
     expected_pos = record_pos[channel];
     if (expected_pos >= list[channel].size() || list[channel][expected_pos] != id) begin
       fail($sformatf("record of %h out of list order on channel %0d", addr, channel));
