@@ -76,7 +76,7 @@
       "+test=lane_rate +then=worst_start",
       "+test=paced +then=reset_busy",
       "+test=directed +then=read_bound",
-      "+test=errors",
+      "+test=errors +then=write_errors",
       "+test=divider +then=reset_active",
       "+test=reset_alone",
       "+test=reset_crossing",

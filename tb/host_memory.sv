@@ -285,6 +285,13 @@ module host_memory
     return regions[index].bursts - regions[index].responses;
   endfunction
 
+  function automatic int data_bursts(int owner);
+    int index;
+    index = find_owner_region(owner, REGION_DEST);
+    if (index < 0) return 0;
+    return regions[index].bursts;
+  endfunction
+
   function automatic int bytes_written(int owner);
     int index;
     index = find_owner_region(owner, REGION_DEST);

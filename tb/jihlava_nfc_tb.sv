@@ -2119,6 +2119,75 @@ module jihlava_nfc_tb;
     restart_erase(2, serial);
   endtask
 
+  // A page read under HOLD on channel 3, its data writes answered 150 clk_h late, with the reset right after the
+  // address of its last burst. Those writes are still open when the abort ends. The page read after the restart is
+  // under HOLD too, so its record must wait for its own responses.
+  task automatic writes_open_after(input logic [2:0] mask, input int serial);
+    int first;
+    int second;
+    realtime start;
+    memory.write_latency = 150;
+    firmware.start_channel(3, 2'b00, 1'b1);
+    sb.host_offset = 0;
+    sb.add(3, OPCODE_READ, 0, make_row(142, serial, 1), 1'b0, first);
+    sb.host_offset = -1;
+    firmware.ring(3);
+    start = $realtime;
+    while (memory.data_bursts(first) < PAGE_USER_BYTES / 256) begin
+      if ($realtime - start > 20000.0) fail("the page read never issued the address of its last data burst");
+      @(posedge fabric_clk);
+    end
+    reset_pulse(mask, 200);
+    recover(mask);
+    if (memory.writes_unanswered(first) == 0) fail("no data write of the page read was open after the reset");
+    firmware.wait_record(first, 5000.0);
+    wait_answered(5000.0);
+    memory.write_latency = -1;
+
+    firmware.start_channel(3, 2'b00, 1'b1);
+    sb.add(3, OPCODE_READ, 1, make_row(142, serial, 2), 1'b0, second);
+    firmware.ring(3);
+    firmware.wait_record(second, 20000.0);
+    firmware.wait_settled(3, 2000.0);
+    firmware.check_quiet(3);
+  endtask
+
+  // The fabric holds awready low from the start of codeword 1 of a page read, so that the first data burst address
+  // of the codeword waits on the port and the second in the block. The hold ends once the port must show the
+  // reset, and from then on no data burst address may start.
+  task automatic writes_queued_address(input logic [2:0] mask, input int serial);
+    int id;
+    realtime start;
+    firmware.start_channel(3, 2'b00, 1'b0);
+    sb.host_offset = 0;
+    sb.add(3, OPCODE_READ, 2, make_row(143, serial, 1), 1'b0, id);
+    sb.host_offset = -1;
+    firmware.ring(3);
+    start = $realtime;
+    while (memory.data_bursts(id) < CW_USER_BYTES / 256) begin
+      if ($realtime - start > 20000.0) fail("the page read never issued the data bursts of codeword 0");
+      @(posedge fabric_clk);
+    end
+    memory.hold_aw = 1'b1;
+    start = $realtime;
+    while (!m_axi_awvalid) begin
+      if ($realtime - start > 2000.0) fail("no data burst address of codeword 1 came while awready was low");
+      @(posedge fabric_clk);
+    end
+    fabric_cycles(4);
+    fork
+      reset_pulse(mask, 128);
+      begin
+        core_cycles(40);
+        memory.hold_aw = 1'b0;
+      end
+    join
+    recover(mask);
+    firmware.wait_record(id, 5000.0);
+    wait_answered(2000.0);
+    restart_erase(3, serial);
+  endtask
+
   task automatic test_reset_writes();
     default_models();
     sb.reset_rules = 1'b1;
@@ -2127,6 +2196,8 @@ module jihlava_nfc_tb;
     writes_late_record(14, 2);
     writes_lost_error(3'b001, 3);
     writes_early_records(3'b001, 4);
+    writes_open_after(3'b100, 5);
+    writes_queued_address(3'b001, 6);
     sb.reset_rules = 1'b0;
   endtask
 
@@ -2219,6 +2290,68 @@ module jihlava_nfc_tb;
                    sb.bound_worst));
   endtask
 
+  // TWO DATA WRITE ERRORS WAITING ON CHANNEL 3
+  // Two page reads under HOLD, each with a failed data write. The memory holds the response of the first read's last
+  // burst until the second read's failed burst waits behind it, then holds W while the records of erases on channels
+  // 0 and 1 fill the completion writer. The second error is answered while the first read's error still waits for
+  // its record, and each read must end with CODE 4 in its own record.
+  task automatic test_write_errors();
+    int first;
+    int second;
+    int erases [2];
+    realtime start;
+    realtime released;
+    default_models();
+    firmware.start_channel(3, 2'b10, 1'b1);
+    sb.add(3, OPCODE_READ, 0, make_row(144, 0, 1), 1'b0, first);
+    sb.inject_write_error(first, 2'b10, 5000);
+    sb.add(3, OPCODE_READ, 1, make_row(144, 1, 1), 1'b0, second);
+    sb.inject_write_error(second, 2'b11, 0);
+    memory.hold_b_at = sb.descs[first].host + 64'(PAGE_USER_BYTES - 1);
+    memory.hold_b_armed = 1'b1;
+    firmware.ring(3);
+    start = $realtime;
+    while (!memory.hold_b || memory.queued_errors() == 0) begin
+      if ($realtime - start > 40000.0) fail("the second read's failed write never queued behind the first read's");
+      @(posedge fabric_clk);
+    end
+
+    // erase records wait with their beats while W is held
+    memory.hold_w = 1'b1;
+    for (int index = 0; index < 2; index++) begin
+      firmware.start_channel(index, 2'b00, 1'b0);
+      sb.add(index, OPCODE_ERASE, 2, make_row(144, index + 8, 0), 1'b0, erases[index]);
+      firmware.ring(index);
+    end
+    start = $realtime;
+    while (sb.descs[erases[0]].address_time == 0.0 || sb.descs[erases[1]].address_time == 0.0) begin
+      if ($realtime - start > 20000.0) fail("the erase records were not issued while W was held");
+      @(posedge fabric_clk);
+    end
+
+    // both errors answered before the first read's record can be selected
+    released = $realtime;
+    memory.hold_b = 1'b0;
+    while (memory.error_response_time <= released) begin
+      if ($realtime - released > 2000.0) fail("the second read's failed write was not answered");
+      @(posedge fabric_clk);
+    end
+    fabric_cycles(8);
+    if (sb.descs[first].address_time != 0.0) fail("the first read's record address came while W was held");
+    memory.hold_w = 1'b0;
+
+    firmware.wait_record(second, 40000.0);
+    settle_all(20000.0);
+    firmware.check_quiet(0);
+    firmware.check_quiet(1);
+    firmware.check_quiet(3);
+    expect_halt(3, CODE_WRITE_ERR);
+    if (sb.descs[first].first_code != CODE_WRITE_ERR || sb.descs[second].first_code != CODE_WRITE_ERR)
+      fail($sformatf("reads with pending write errors ended with CODE %0d and %0d, not 4 and 4",
+                     sb.descs[first].first_code, sb.descs[second].first_code));
+    firmware.clear_interrupts(3);
+  endtask
+
   // RUN
   string test_name = "workload";
   real host_latency_ns = 100.0;
@@ -2266,6 +2399,7 @@ module jihlava_nfc_tb;
       "reset_writes": test_reset_writes();
       "reset_busy": test_reset_busy();
       "read_bound": test_read_bound();
+      "write_errors": test_write_errors();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

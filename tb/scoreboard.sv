@@ -439,9 +439,10 @@ module scoreboard
     descs[id].address_time = $realtime;
     if (reset_rules) reset_rules_at_address(id, channel);
     if (descs[id].bound_free && descs[id].opcode == OPCODE_READ) free_bound_at_address(id, channel);
+    // A read that a reset may end with CODE 6 can have lost beats, but not open writes.
     if (descs[id].hold && descs[id].opcode == OPCODE_READ) begin
       if (jihlava_nfc_tb.memory.writes_unanswered(id) != 0 ||
-          jihlava_nfc_tb.memory.bytes_written(id) < PAGE_USER_BYTES)
+          (jihlava_nfc_tb.memory.bytes_written(id) < PAGE_USER_BYTES && descs[id].alt_code != CODE_ABORT))
         fail($sformatf("record address of %h issued with HOLD before every data write had its response", addr));
     end
     if (descs[id].bound && descs[id].opcode == OPCODE_READ) begin
