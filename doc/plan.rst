@@ -972,22 +972,32 @@ run                   checks
 +test=lane_rate       2,048 beats in 2,048 consecutive core cycles, then
                       (+then=worst_start) all four channels asking for a
                       refill in one cycle, ``FIGURE throughput_mbps``
-+test=paced           no PHY port waits at the NV-DDR3 pace
-+test=directed        each operation alone, completion delay of page reads
++test=paced           no PHY port waits at the NV-DDR3 pace, then
+                      (+then=reset_busy) no command word to a chip enable
+                      whose rb_n is low after each reset
++test=directed        each operation alone, completion delay of page reads,
+                      then (+then=read_bound) the record's 5 clk_h bound with
+                      slow write responses and with two channels
 +test=errors          CRC mismatch, uncorrectable codeword, AXI error responses,
                       two pending host read errors on one channel, descriptor
                       fetch errors, two pending data write errors on one
-                      channel
+                      channel, then (+then=write_errors) two data write
+                      errors of channel 3 waiting for their records together
 +test=divider         alignment pulse from every phase and on aligned dividers,
-                      then register accesses with every clock on scan_clk
+                      then register accesses with every clock on scan_clk,
+                      then (+then=reset_active) ACTIVE falling after the
+                      last CODE 6 record of an abort
 +test=reset_alone     each reset alone in mid-traffic, at its minimum length
 +test=reset_crossing  a reset in each cycle of an operation's crossing from clk_h
                       to clk_q, and the restart after it
 +test=reset_data      resets during data transfers, rst_h_n with AXI bursts open
 +test=reset_release   release in every order, all three together from a random
-                      start, and an access in the first cycle after each reset
+                      start, and an access in the first cycle after each
+                      reset, then (+then=reset_writes) page read writes and
+                      their records across rst_core_n and rst_q_n
 +test=ordering        buffer and AXI ordering with the codec stalling, the
-                      descriptor protocol cases, CONTROL.HOLD
+                      descriptor protocol cases, CONTROL.HOLD, then
+                      (+then=reset_reads) host reads open at a reset
 +test=stress          random stalls on every port
 ===================== ===========================================================
 
@@ -995,11 +1005,14 @@ Each finding of the design review names the run that covers it (the Jihlava-NFC
 design review).
 
 The last sign-off mutant check ran as
-``signoff run signoff/jihlava_nfc.toml --only bench,mutants`` on the RTL and
-testbench of commit 58f657e. It caught 28 of 30
-mutants over all modules and 19 of 20 in control logic, after one control
-mutant was proved equivalent and replaced. These survive, and are weaknesses of
-the bench that we list rather than hide:
+``signoff run signoff/jihlava_nfc.toml --only coverage,mutants`` on the RTL
+and testbench of commit d17f093. It caught 28 of 30 mutants over all modules
+and 19 of 20 in control logic. Three mutants drawn in the reset repairs'
+logic (channel 3's flushing register, the AW skid's drop on an abort and the
+second write error entry of channel 3) survived the first bench of those
+repairs and are caught by the steps that reset_writes and write_errors gained
+for them. These survive, and are weaknesses of the bench that we list rather
+than hide:
 
 * the descriptor cache's SRAM enable stuck at 1, which only adds reads whose
   data nothing uses (no effect at the ports);
@@ -1028,7 +1041,7 @@ throughput                                     +test=workload
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6b548d6, the RTL of every run from full-1 on. The
+The RTL is frozen at commit 6b548d6, the RTL of run full-1. The
 outline is frozen with it: a die of 288.468 x 146.07 um (42,136.5 um2) and a
 core of 284.148 x 141.75 um (40,278.0 um2) at 53.0% starting utilization
 (full-1). After the freeze an RTL change needs a reason from a report, a
@@ -1045,7 +1058,33 @@ bf32ed9          43 registers that hold a constant   the rtl check of run full-4
                  their bits tied to zero at the      the netlist, and every register
                  ports and in the records            that reads them then failed to
                                                      match (2,615 registers)
+195c6e7          axi_master: the open read count of  reset_reads failed: with 64
+                 ID 0 is sized from READ_AHEAD (7    single-beat reads open the
+                 bits), with no full test            6-bit count wrapped to 0 at an
+                                                     abort, their beats were never
+                                                     taken and the read channel hung
+195c6e7          descriptor_engine: the abort loads  reset_active failed: a CODE 6
+                 aborting after the record taken in  record taken in the last abort
+                 the same cycle                      cycle left aborting set and
+                                                     ACTIVE at 1
+195c6e7,         axi_master and descriptor_engine:   reset_writes failed: records
+1160b82          data writes issued before a core    kept CODE 0 over pages whose
+                 or q reset keep their responses,    last beats went out with WSTRB
+                 page counts clear once all are      zero, write errors in the reset
+                 answered, CODE 6 records wait for   were lost, and CODE 6 records
+                 them, records still in the writer   passed earlier responses
+                 at an abort get CODE 6 with zero
+                 masks, flags follow the written
+                 code
+195c6e7          cycle_generator: an operation       reset_busy failed: after an
+                 leaves IDLE only with rb_n of its   abort a command went to a die
+                 chip enable high                    that was still busy
+7e33166          axi_master: sixteen write tracking  read_bound failed: with eight
+                 entries, at most eight for data     entries shared, a record waited
+                 bursts                              for a data response and missed
+                                                     its 5 clk_h bound by up to 318
+                                                     core cycles
 ================ =================================== ================================
 
-Both changes keep every port and record format. The bench, coverage and
+Every change keeps the ports and the record format. The bench, coverage and
 mutant checks have run in CI on every landing since.
