@@ -23,10 +23,10 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/pdn.tcl flow/scan/swap.tcl $(HOOKS)/c
   $(HOOKS)/pre_floorplan.tcl $(HOOKS)/post_floorplan.tcl $(HOOKS)/post_macro_place.tcl $(HOOKS)/post_pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan/stitch.tcl $(HOOKS)/post_global_place.tcl flow/place_report.tcl flow/place_image.py
 CTS_INPUTS := flow/cts.mk $(HOOKS)/pre_cts.tcl flow/cts.tcl $(HOOKS)/post_cts.tcl flow/scan/reorder.tcl flow/repair.tcl \
-  $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
+  flow/crossing_pairs.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 ROUTE_INPUTS :=
-ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
-SKEW_INPUTS := flow/skew.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/crossing_pairs.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
+SKEW_INPUTS := flow/skew.tcl flow/crossing_pairs.tcl $(HOOKS)/checks.tcl constraints/jihlava_nfc_func.sdc constraints/jihlava_nfc_shift.sdc
 FINAL_INPUTS := $(HOOKS)/pre_final_report.tcl
 
 .PHONY: all synth floorplan place cts route eco skew final layout-image hold-image views signoff ci model ir-estimate power-sources unit-cells clean FORCE
@@ -260,7 +260,8 @@ $(VIEWS)/reports/pins.csv: $(STAMPS)/final.done scripts/pin_table.py
 # Insertion and skew per clock at SS and FF. The report's misses are judged by
 # make signoff, so here a run that ends in its own FAIL line still gives the
 # figures, and only a report that stopped early fails.
-$(VIEWS)/reports/clocks.csv: $(STAMPS)/final.done scripts/clock_report.py $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+$(VIEWS)/reports/clocks.csv: $(STAMPS)/final.done scripts/clock_report.py flow/crossing_pairs.tcl \
+  $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_report.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(DESIGN)_$(mode).sdc) --work $(VIEW_WORK)/clock_report \

@@ -393,16 +393,13 @@ set ::leaf_windows {clk_core 30 clk_h 20 clk_q 20}
 set ::crossing_window 12
 set ::fine_pad_steps {BUFx2_ASAP7_75t_SL 9 BUFx2_ASAP7_75t_L 16}
 
-# Registers at either end of a path between clk_core and a divided clock
+# Registers at either end of a crossing pair, as the clock report finds them
+source [file join [file dirname [info script]] crossing_pairs.tcl]
 proc crossing_registers {} {
   set found {}
-  foreach {from to} {clk_core clk_h clk_h clk_core clk_core clk_q clk_q clk_core} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-      -group_path_count 1000000 -endpoint_path_count 1]
-    foreach path $paths {
-      foreach point {startpoint endpoint} {
-        dict set found [regsub {/[^/]*$} [get_full_name [get_property $path $point]] ""] 1
-      }
+  foreach pair [crossing_pairs] {
+    foreach pin [lrange $pair 2 3] {
+      dict set found [regsub {/[^/]*$} [get_full_name $pin] ""] 1
     }
   }
   return $found

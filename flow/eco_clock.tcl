@@ -121,9 +121,9 @@ dict for {clock pins} $latencies {
 # 414 ps, inside its window, against a clk_core register at 326 ps: 87 ps. A
 # leaf is trimmed, too, where one of its sinks ends a crossing pair skewed by
 # more than the limit less the trigger, until the pair is the margin inside.
-# The pairs are the timed paths between the clocks, in both directions and
-# for setup and hold, one path to each endpoint, as the clock report finds
-# them.
+# The pairs are every register pair that a timed path joins, in both
+# directions, as the clock report measures them.
+source [file join [file dirname [info script]] crossing_pairs.tcl]
 set crossing_limit_ps 80
 set sink_of {}
 dict for {leaf_name sinks} $leaves {
@@ -135,30 +135,23 @@ dict for {leaf_name sinks} $leaves {
 set crossing_need {}
 set crossing_pairs {}
 set pairs 0
-foreach divided {clk_h clk_q} {
-  foreach {from to} [list clk_core $divided $divided clk_core] {
-    foreach delay {max min} {
-      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-        -group_path_count 1000000 -endpoint_path_count 1] {
-        set registers {}
-        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
-          set iterm [sta::sta_to_db_pin $pin]
-          lappend registers [expr {$iterm in {"" NULL} ? "" : [[$iterm getInst] getName]}]
-        }
-        if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
-        incr pairs
-        lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
-        lassign [dict get $sink_of $core_register] core_leaf core_latency
-        lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
-        set skew [expr {$divided_latency - $core_latency}]
-        if {$skew <= $crossing_limit_ps - $trigger_ps} continue
-        lappend crossing_pairs [list $core_leaf $divided_leaf $skew]
-        set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
-        if {![dict exists $crossing_need $divided_leaf] || $need > [dict get $crossing_need $divided_leaf]} {
-          dict set crossing_need $divided_leaf $need
-        }
-      }
-    }
+foreach pair [crossing_pairs] {
+  set from [lindex $pair 0]
+  set registers {}
+  foreach pin [lrange $pair 2 3] {
+    lappend registers [[[sta::sta_to_db_pin $pin] getInst] getName]
+  }
+  if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
+  incr pairs
+  lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
+  lassign [dict get $sink_of $core_register] core_leaf core_latency
+  lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
+  set skew [expr {$divided_latency - $core_latency}]
+  if {$skew <= $crossing_limit_ps - $trigger_ps} continue
+  lappend crossing_pairs [list $core_leaf $divided_leaf $skew]
+  set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
+  if {![dict exists $crossing_need $divided_leaf] || $need > [dict get $crossing_need $divided_leaf]} {
+    dict set crossing_need $divided_leaf $need
   }
 }
 puts "ECO clock: $pairs register pairs between clk_core and the divided clocks,\

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] hooks checks.tcl]
+source [file join [file dirname [info script]] crossing_pairs.tcl]
 
 # CLOCK SKEW BY FLAVOR ON THE REPAIRED DATABASE
 # The ECO's clock step judges the leaves on the routed wires and trims them,
@@ -154,30 +155,23 @@ if {$step eq "plan"} {
   # Crossing pairs over the trigger, found as the clock report finds them
   set pairs {}
   set count 0
-  foreach divided {clk_h clk_q} {
-    foreach {from to} [list clk_core $divided $divided clk_core] {
-      foreach delay {max min} {
-        foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-          -group_path_count 1000000 -endpoint_path_count 1] {
-          set registers {}
-          foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
-            set iterm [sta::sta_to_db_pin $pin]
-            lappend registers [expr {$iterm in {"" NULL} ? "" : [[$iterm getInst] getName]}]
-          }
-          if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
-          incr count
-          lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
-          lassign [dict get $sink_of $core_register] core_leaf core_latency
-          lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
-          set skew [expr {$divided_latency - $core_latency}]
-          if {$skew <= $crossing_limit_ps - $trigger_ps} continue
-          lappend pairs [list $core_leaf $divided_leaf $skew]
-          set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
-          if {![dict exists $need_of $divided_leaf] || $need > [dict get $need_of $divided_leaf]} {
-            dict set need_of $divided_leaf $need
-          }
-        }
-      }
+  foreach pair [crossing_pairs] {
+    set from [lindex $pair 0]
+    set registers {}
+    foreach pin [lrange $pair 2 3] {
+      lappend registers [[[sta::sta_to_db_pin $pin] getInst] getName]
+    }
+    if {![dict exists $sink_of [lindex $registers 0]] || ![dict exists $sink_of [lindex $registers 1]]} continue
+    incr count
+    lassign [expr {$from eq "clk_core" ? $registers : [lreverse $registers]}] core_register divided_register
+    lassign [dict get $sink_of $core_register] core_leaf core_latency
+    lassign [dict get $sink_of $divided_register] divided_leaf divided_latency
+    set skew [expr {$divided_latency - $core_latency}]
+    if {$skew <= $crossing_limit_ps - $trigger_ps} continue
+    lappend pairs [list $core_leaf $divided_leaf $skew]
+    set need [expr {$skew - ($crossing_limit_ps - $margin_ps)}]
+    if {![dict exists $need_of $divided_leaf] || $need > [dict get $need_of $divided_leaf]} {
+      dict set need_of $divided_leaf $need
     }
   }
   puts "SKEW plan: $count register pairs between clk_core and the divided clocks, [llength $pairs] over\

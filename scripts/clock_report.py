@@ -65,6 +65,15 @@ dict for {clock pins} [::clock_arrival::latencies {}] {
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 puts "CLOCKS $clocks"
 
+# CROSSING PAIRS
+source {CROSSING_PAIRS}
+if {{PAIRS} == 1} {
+  foreach pair [crossing_pairs] {
+    lassign $pair from to start end
+    puts "CROSS $from $to [get_full_name $start] [get_full_name $end]"
+  }
+}
+
 # CLOCK PAIRS
 # A pair's figure is its worst path end over every path group, the resets'
 # set_max_delay bound included, as timing_pairs.tcl counts it. The check type
@@ -75,14 +84,8 @@ if {{PAIRS} == 1} {
   foreach from $clocks {
     foreach to $clocks {
       foreach delay {max min} {
-        set count [expr {$from eq $to ? 1 : 1000000}]
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-          -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-        if {$from ne $to} {
-          foreach end $ends {
-            puts "CROSS $from $to [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
-          }
-        }
+          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         if {[llength $ends]} {
           set end [lindex $ends 0]
           set start [get_full_name [get_property $end startpoint]]
@@ -148,6 +151,7 @@ def run_session(odb, sdc, spef, libraries, pairs, log):
     script = SESSION.replace("{LIBS}", "{" + " ".join(libraries) + "}").replace("{ODB}", str(odb))
     script = script.replace("{SDC}", str(sdc)).replace("{SPEF}", str(spef or "")).replace("{PAIRS}", "1" if pairs else "0")
     script = script.replace("{CHECK_TYPE}", str(Path(__file__).resolve().parent / "check_type.tcl"))
+    script = script.replace("{CROSSING_PAIRS}", str(Path(__file__).resolve().parents[1] / "flow/crossing_pairs.tcl"))
     log.with_suffix(".tcl").write_text(script)
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(log.with_suffix(".tcl"))],
                             capture_output=True, text=True)
@@ -209,17 +213,16 @@ def parse(output, log):
     return sinks, macro_pins, crossings, slacks, slews
 
 
-def worst_crossing(sinks, crossings, divided):
-    """Largest crossing skew between clk_core and a divided clock: (skew, start, end), or None."""
-    worst = None
+def crossing_skews(sinks, crossings, divided):
+    """Skew of every crossing pair between clk_core and a divided clock, largest first:
+    (skew, start clock, start, end)."""
+    skews = []
     for start_clock, end_clock, start, end in crossings:
         if {start_clock, end_clock} != {"clk_core", divided}:
             continue
         if start in sinks.get(start_clock, {}) and end in sinks.get(end_clock, {}):
-            skew = sinks[end_clock][end] - sinks[start_clock][start]
-            if worst is None or abs(skew) > abs(worst[0]):
-                worst = (skew, start, end)
-    return worst
+            skews.append((sinks[end_clock][end] - sinks[start_clock][start], start_clock, start, end))
+    return sorted(skews, key=lambda pair: (-abs(pair[0]), pair[2], pair[3]))
 
 
 def clock_figures(corner, sinks, macro_pins, crossings):
@@ -236,11 +239,14 @@ def clock_figures(corner, sinks, macro_pins, crossings):
                "earliest_ps": values[earliest], "mean_ps": sum(values.values()) / len(values),
                "latest_ps": values[latest], "skew_ps": values[latest] - values[earliest],
                "earliest_register": earliest, "latest_register": latest,
-               "crossing_skew_ps": "", "crossing_start": "", "crossing_end": ""}
+               "crossing_skew_ps": "", "crossing_start": "", "crossing_end": "", "crossing_pairs": "",
+               "crossing_over": ""}
         if clock != "clk_core":
-            worst = worst_crossing(sinks, crossings, clock)
-            if worst is not None:
-                row.update(crossing_skew_ps=worst[0], crossing_start=worst[1], crossing_end=worst[2])
+            skews = crossing_skews(sinks, crossings, clock)
+            row.update(crossing_pairs=len(skews), skews=skews,
+                       crossing_over=sum(1 for pair in skews if abs(pair[0]) > SKEW_PS))
+            if skews:
+                row.update(crossing_skew_ps=skews[0][0], crossing_start=skews[0][2], crossing_end=skews[0][3])
         rows.append(row)
     return rows
 
@@ -263,8 +269,10 @@ def judge_clocks(mode, corner, sinks, rows):
             continue
         if row["crossing_skew_ps"] == "":
             misses.append(f"{mode} {corner}: no register-to-register crossing between clk_core and {clock}")
-        elif abs(row["crossing_skew_ps"]) > SKEW_PS:
-            misses.append(f"{mode} {corner}: crossing skew {row['crossing_skew_ps']:.0f} ps between clk_core and {clock}")
+        elif row["crossing_over"]:
+            misses.append(f"{mode} {corner}: crossing skew {row['crossing_skew_ps']:.0f} ps between clk_core and "
+                          f"{clock} ({row['crossing_start']} to {row['crossing_end']}), {row['crossing_over']} of "
+                          f"{row['crossing_pairs']} pairs over {SKEW_PS} ps")
     return misses
 
 
@@ -274,13 +282,23 @@ def print_clocks(rows):
         print(f"{row['clock']}: {row['sinks']} sinks ({row['macros']} macros), {row['earliest_ps']:.0f} to "
               f"{row['latest_ps']:.0f} ps (window {low} to {high}), mean {row['mean_ps']:.0f} ps, "
               f"skew {row['skew_ps']:.0f} ps")
-        if row["crossing_skew_ps"] != "":
-            print(f"clk_core and {row['clock']}: worst crossing skew {row['crossing_skew_ps']:.0f} ps "
-                  f"({row['crossing_start']} to {row['crossing_end']})")
+        if row["clock"] == "clk_core":
+            continue
+        if row["crossing_skew_ps"] == "":
+            print(f"clk_core and {row['clock']}: no register pairs")
+            continue
+        directions = [f"{sum(1 for pair in row['skews'] if pair[1] == start_clock)} from {start_clock}"
+                      for start_clock in ("clk_core", row["clock"])]
+        print(f"clk_core and {row['clock']}: worst crossing skew {row['crossing_skew_ps']:.0f} ps "
+              f"({row['crossing_start']} to {row['crossing_end']}), {row['crossing_over']} of {row['crossing_pairs']} "
+              f"register pairs over {SKEW_PS} ps ({', '.join(directions)})")
+        for skew, _, start, end in row["skews"][:min(row["crossing_over"], 20)]:
+            print(f"  {start} to {end} {skew:.0f} ps")
 
 
 CSV_FIELDS = ["corner", "clock", "sinks", "macros", "earliest_ps", "mean_ps", "latest_ps", "skew_ps",
-              "crossing_skew_ps", "crossing_start", "crossing_end", "earliest_register", "latest_register"]
+              "crossing_skew_ps", "crossing_start", "crossing_end", "crossing_pairs", "crossing_over",
+              "earliest_register", "latest_register"]
 
 
 def write_csv(path, rows):

@@ -78,3 +78,23 @@ def test_cut_session_fails(tmp_path):
     code, output = run_report(tmp_path / "cut", session_log([380, 390], last_line=""))
     assert code == 1
     assert "ends before the session's last line" in output
+
+
+def test_non_worst_start_over_limit_fails(tmp_path):
+    # u_h_2 (400 ps) takes data from u_core_a (340 ps) and u_core_c (312 ps).
+    # Its worst path starts at u_core_a, so one path per endpoint sees 60 ps.
+    every_start = session_log(case="several_starts.log")
+    worst_start = every_start.replace("CROSS clk_core clk_h u_core_c/CLK u_h_2/D\n", "")
+    code, output = run_report(tmp_path / "worst", worst_start)
+    assert code == 0, output
+    assert ("clk_core and clk_h: worst crossing skew 60 ps (u_core_a to u_h_2), 0 of 2 register pairs over 80 ps "
+            "(2 from clk_core, 0 from clk_h)") in output
+
+    code, output = run_report(tmp_path / "every", every_start)
+    assert code == 1
+    assert "  u_core_c to u_h_2 88 ps" in output
+    assert ("MISS: func slow: crossing skew 88 ps between clk_core and clk_h (u_core_c to u_h_2), "
+            "1 of 3 pairs over 80 ps") in output
+    assert "clk_core and clk_q: worst crossing skew -50 ps (u_q_b to u_core_b), 0 of 2 register pairs" in output
+    rows = list(csv.DictReader(open(tmp_path / "every/clocks.csv")))
+    assert (rows[1]["crossing_pairs"], rows[1]["crossing_over"], rows[1]["crossing_start"]) == ("3", "1", "u_core_c")

@@ -29,35 +29,64 @@ with an empty build folder, built every stage of the flow in one go in 4 h
 checks and documents, and `make signoff SIGNOFF_ARGS=--record` there gives
 SIGNOFF PASS (28 checks pass, the lock among them; frozen, antenna, rebuilt,
 levels, faults and record have nothing to judge). All eight of the project's
-own checks pass.
+own checks pass. The picture above and the targets below are of release 1.2
+unless a row says otherwise.
 
-The flow at the head of main is not signed off yet. It repairs hold where
-the hold buffers of full-9 came from (the Jihlava-NFC plan, section Measured
-size). Full-9's final netlist holds 11,853 hold buffers, and about half of
-them are not needed by any sign-off view. The tree stage had repaired timing
-in a session with both corners loaded, where OpenSTA gives each divided clock
-one latency up to its clock mux at both corners (the fast corner's early
-arrival and the slow corner's late one), so every hold path into clk_h and
-clk_q read about 47 ps short at FF. It also left the scan enable free, which
-times paths that neither sign-off mode has, and repaired with a 10 ps margin.
-From the tree on, every repair session now loads one corner and one mode as
-sign-off does, with a 5 ps margin taken from the estimate's error on
-full-9's routed database, and the scan chains are reordered by clock leaf
-once the tree is built (runs/cts_10.rst).
+The head of main is not laid out and not signed off. Against release 1.2 it
+changes the RTL, the hold repair and the crossing checks.
 
-Run full-10 (runs/full_10.rst) took this flow from full-9's placement to
-sign-off. Its final netlist holds 3,361 hold buffers against full-9's
-11,853, and sign-off gives 73,260 placed cells, 10,100.4 um2 of cell area
-(10,724.2 in full-9), 86.87 mW (86.97), setup +21.6 ps at SS, hold +3.2 ps
-at FF in functional and +4.8 ps in shift mode, and crossing skews of 76 ps
-(clk_h) and 64 ps (clk_q). Its verdict is SIGNOFF FAIL on two items: one SE
-pin at 335 ps of slew (limit 320 ps), because the ECO's repair passed over
-the scan enable's net once the enable was held, and the record check, whose
-recorded cell area is release 1.2's. Commit ac89e18 frees the enable for
-that repair. Along the way the ECO's clock step stopped with DRT-1231 and
-setup at SS fell to +2.3 ps before the ECO; the clock step no longer routes,
-and the ECO repairs setup at SS to 25 ps on extracted wires. No run has yet
-taken commit ac89e18 to sign-off, and release 1.3 is not cut.
+**RTL.** Five repairs, each with its reason in the Jihlava-NFC plan (section
+RTL freeze) and a test in the bench (section Verification):
+
+- host reads open at a core or q reset are answered and their beats
+  dropped, where 64 open single-beat reads used to hang the read channel;
+- ACTIVE falls after the last CODE 6 record of an abort, also when that
+  record is taken in the abort's last cycle;
+- data writes issued before a core or q reset keep their responses, so
+  records keep their order and the CODE 4 second record, and a record that
+  is still in the completion writer when an abort begins is written with
+  CODE 6;
+- an operation waits for rb_n of its chip enable before its first word, so
+  no command reaches a die that an abort left busy;
+- the AXI master has sixteen write tracking entries, eight of them for data
+  bursts, so a page read's record never waits for a data response.
+
+The bench's 12 runs carry six new tests on existing runs (+then=). On the
+RTL and bench of commit d17f093, `signoff run --only coverage,mutants`
+catches 28 of 30 mutants and 19 of 20 in control logic, with 99.35% of
+lines and 98.78% of branches covered.
+
+**Hold repair.** The tree stage had repaired timing in a session with both
+corners loaded, where OpenSTA gives each divided clock one latency up to its
+clock mux at both corners, so every hold path into clk_h and clk_q read
+about 47 ps short at FF (the Jihlava-NFC plan, section Measured size). From
+the tree on, every repair session loads one corner and one mode as sign-off
+does, with a 5 ps margin, and the scan chains are reordered by clock leaf
+once the tree is built (runs/cts_10.rst). Run full-10 (runs/full_10.rst)
+took this flow from full-9's placement to sign-off with 3,361 hold buffers
+against full-9's 11,853, 10,100.4 um2 of cell area (10,724.2) and 86.87 mW
+(86.97). Its verdict was SIGNOFF FAIL on one SE pin at 335 ps of slew (limit
+320 ps), which commit ac89e18 addresses by freeing the scan enable for the
+ECO's slew repair, and on the record check, whose recorded figures are
+release 1.2's.
+
+**Crossings.** The clock report (scripts/clock_report.py, run by `make
+signoff`), the tree script, the ECO's clock step and the skew stage take
+their crossing sets from flow/crossing_pairs.tcl. It gives every register
+pair between clk_core and a divided clock that a timed path joins, in both
+directions, and the report fails where any pair is over 80 ps. Release 1.2
+measured each crossing endpoint's worst path alone, so its figures (76.9 ps
+for clk_h, 66.4 ps for clk_q) are lower bounds. The every-pair figure of
+full-9's final database has not been measured: a rebuild of it was stopped
+in the ECO when the session ended.
+
+Run full-11 (runs/full_11.rst) took the repaired RTL through global route
+with no overflow. At SS with global-route parasitics its worst clk_h pair is
+89 ps (96 of 31,521 pairs over 80 ps, all from the clk_core abort register
+and the host FIFO into the AXI master's W registers) and its worst clk_q
+pair 77 ps. Full-9 and full-10 closed their crossings in the ECO's clock
+step, which full-11 did not reach. No run has yet taken the head of main to
+sign-off, and the crossing target is not shown met for it.
 
 The ECO starts with a clock step on the routed database and its extracted
 wires (flow/eco_clock.tcl), because the tree script balances the leaves on
@@ -67,8 +96,8 @@ swaps clock buffer flavors, which share one layout, where a leaf still ends
 late or a crossing is over its aim, and repairs the last hold misses at FF
 the same way. The Jihlava-NFC plan (section Crossing aims) gives the rules.
 
-The hand-off now has timing models for every port: a max and a min model at
-SS and at FF, whose arcs scripts/model_arcs.tcl takes from flat timing, and
+The hand-off has timing models for every port: a max and a min model at SS
+and at FF, whose arcs scripts/model_arcs.tcl takes from flat timing, and
 chip-level constraints for the divided-clock ports
 (constraints/jihlava_nfc_instance.sdc). `make signoff` compares the models
 with flat timing port by port (scripts/check_models.py): 2,516 setup and hold
@@ -84,17 +113,14 @@ final database, the tool's SS model carries arcs on 148 of its 1,338 pins and
 on no port of clk_h or clk_q. scripts/model_arcs.tcl stands
 in for its arcs and scripts/check_models.py checks the result.
 
-What the reference run leaves thin: hold at FF has 3.0 ps of margin, the
-worst crossing (76.9 ps) is 3 ps inside its limit, and four clk_h leaves on a
-repair buffer of the tree net end at up to 415 ps with no delay buffer of
-their own.
+What release 1.2 leaves thin: hold at FF has 3.0 ps of margin, the worst
+measured crossing (76.9 ps) is 3 ps inside its limit on worst paths alone,
+and four clk_h leaves on a repair buffer of the tree net end at up to 415 ps
+with no delay buffer of their own.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
-Jihlava-NFC plan, section RTL freeze). Two RTL changes followed it with their
-reasons, listed in that section. The flow inputs of release 1.2 are those of
-68136fe. Commits 253754e and 7ed9c8d change the repair after the tree, at
-global route and in the ECO, and the scan chain order; the RTL and the
-testbench are unchanged.
+Jihlava-NFC plan, section RTL freeze), which lists every later RTL change
+with its reason. The flow inputs of release 1.2 are those of 68136fe.
 
 ## Targets
 
@@ -107,7 +133,7 @@ Figures are from run full-9 (flow of commit a748a8e, sign-off at f9d669b) unless
 | uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-9 |
 | port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-9 |
 | insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-9 |
-| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) | full-9 |
+| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) on each endpoint's worst path only, every pair not measured | full-9 |
 | clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-9 |
 | data slew | 320 ps at SS | 0 pins over | full-9 |
 | SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-9 |
@@ -116,10 +142,10 @@ Figures are from run full-9 (flow of commit a748a8e, sign-off at f9d669b) unless
 | static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-9 |
 | throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-9 (bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
-| read completion | record address at most 5 clk_h after the last codec beat | met | `+test=directed` |
+| read completion | record address at most 5 clk_h after the last codec beat | at most 4 clk_h over 5 records, with write responses up to 260 clk_h late and two channels | `+test=directed +then=read_bound` (bench of d17f093) |
 | size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 73,389 (hierarchical synthesis), 12 macros | 68,441 synthesized (sign-off's count), 81,782 final (11,853 of them hold buffers), 12 macros | full-9 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | full-9 |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-9 |
+| coverage | 90% of lines and branches | 99.35% of lines, 98.78% of branches | bench of d17f093 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | bench of d17f093 |
 | sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-9 |
 | timing models | every port, agreeing with flat timing | 2,516 port checks a corner within -1.0 to +0.9 ps (SS) and -0.5 to +0.7 ps (FF) | full-9 |
 
