@@ -33,7 +33,7 @@ full-9     f9d669b sign-off        +21.4     0          +3.0        0        0  
 cts-10a    253754e global route    +0.6      0          +4.6        0        \-    \-      cts_10.rst (no scan reorder, on full-9's placement)
 cts-10b    253754e clock tree      +7.1      0          +4.9        \-       \-    \-      cts_10.rst (scan reorder, repair only)
 full-10    c322d63 sign-off        +21.6     0          +3.2        0        0     10,100  full_10.rst (SIGNOFF FAIL: one SE pin's slew, record)
-ref-12     f9d669b detailed route  \-        \-         \-          0        \-    \-      ref_12.rst (release 1.2 again, stopped in the ECO)
+ref-12     f9d669b final database  \-        \-         \-          0        \-    \-      ref_12.rst (release 1.2 again, every-pair crossing 85.3 ps)
 full-11    40f88b9 global route    +6.9      0          -15.0       0        \-    \-      full_11.rst (reset repairs, stopped in detailed route)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 

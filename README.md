@@ -76,9 +76,11 @@ their crossing sets from flow/crossing_pairs.tcl. It gives every register
 pair between clk_core and a divided clock that a timed path joins, in both
 directions, and the report fails where any pair is over 80 ps. Release 1.2
 measured each crossing endpoint's worst path alone, so its figures (76.9 ps
-for clk_h, 66.4 ps for clk_q) are lower bounds. The every-pair figure of
-full-9's final database has not been measured: a rebuild of it was stopped
-in the ECO when the session ended.
+for clk_h, 66.4 ps for clk_q) are lower bounds. A rebuild of release 1.2
+from empty (run ref-12, runs/ref_12.rst) repeats them, and on its final
+database every pair gives 85.3 ps for clk_h at SS, with 90 of 31,513 pairs
+over 80 ps (host FIFO storage into the AXI master's W registers), and
+66.8 ps for clk_q. Release 1.2 misses the crossing target by 5.3 ps.
 
 Run full-11 (runs/full_11.rst) took the repaired RTL through global route
 with no overflow. At SS with global-route parasitics its worst clk_h pair is
@@ -114,7 +116,7 @@ on no port of clk_h or clk_q. scripts/model_arcs.tcl stands
 in for its arcs and scripts/check_models.py checks the result.
 
 What release 1.2 leaves thin: hold at FF has 3.0 ps of margin, the worst
-measured crossing (76.9 ps) is 3 ps inside its limit on worst paths alone,
+crossing misses its limit on every pair (85.3 ps, ref-12),
 and four clk_h leaves on a repair buffer of the tree net end at up to 415 ps
 with no delay buffer of their own.
 
@@ -133,7 +135,7 @@ Figures are from run full-9 (flow of commit a748a8e, sign-off at f9d669b) unless
 | uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-9 |
 | port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-9 |
 | insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-9 |
-| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings 76.9 ps (clk_h) and 66.4 ps (clk_q) on each endpoint's worst path only, every pair not measured | full-9 |
+| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings over every register pair 85.3 ps (clk_h, missed, 90 pairs over 80 ps) and 66.8 ps (clk_q); 76.9 and 66.4 ps on worst paths alone | ref-12 (rebuild of full-9) |
 | clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-9 |
 | data slew | 320 ps at SS | 0 pins over | full-9 |
 | SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-9 |
