@@ -14,9 +14,9 @@ stage                        start    time     result
 ============================ ======== ======== ========================================
 synthesis                    16:09    4 min
 floorplan                    16:13    5 min
-placement                    16:18    21 min   67,789 cells, 53.1% (full-9 67,693)
-clock tree and scan reorder  16:39    26 min   6,171 crossing registers
-repair, four sessions        17:05    10 min   3,527 cells added
+placement                    16:18    21 min   69,290 cells, 53.4% (full-9 67,693)
+clock tree and scan reorder  16:39    26 min   6,172 crossing registers
+repair, four sessions        17:05    10 min   2,724 cells added
 global route (SS alone)      17:15    15 min   no overflow (21.4% used), 6 hold buffers
 detailed route               17:30    \-       stopped
 ============================ ======== ======== ========================================
@@ -28,23 +28,41 @@ Tree stage
 ----------
 
 The tree script's crossing set, taken from every register pair that a timed
-path joins, holds 6,171 registers. The repair sessions (4_2_repair.rpt):
+path joins, holds 6,172 registers. The repair sessions (4_2_repair.rpt):
 
 ::
 
-  REPAIR func slow: before -49.5 ps setup, -86.5 ps hold
-  REPAIR func slow: 460 cells added, after 7.2 ps setup, 5.1 ps hold
-  REPAIR func fast: before 213.8 ps setup, -30.2 ps hold
-  REPAIR func fast: 2414 cells added, after 213.8 ps setup, 4.7 ps hold
-  REPAIR shift fast: before 667.7 ps setup, -13.8 ps hold
-  REPAIR shift fast: 653 cells added, after 667.7 ps setup, 5.0 ps hold
-  REPAIR func slow: before 7.2 ps setup, 8.4 ps hold
-  REPAIR func slow: 0 cells added, after 7.2 ps setup, 8.4 ps hold
+  REPAIR func slow: before -45.8 ps setup, -47.4 ps hold
+  REPAIR func slow: 528 cells added, after 14.4 ps setup, 5.2 ps hold
+  REPAIR func fast: before 212.3 ps setup, -26.9 ps hold
+  REPAIR func fast: 1926 cells added, after 212.3 ps setup, 5.0 ps hold
+  REPAIR shift fast: before 645.8 ps setup, -3.2 ps hold
+  REPAIR shift fast: 270 cells added, after 645.8 ps setup, 5.1 ps hold
+  REPAIR func slow: before 14.4 ps setup, 6.7 ps hold
+  REPAIR func slow: 0 cells added, after 14.4 ps setup, 6.7 ps hold
 
 Against full-10 (592, 2,018, 9 and 0 cells) the shift session at FF started
-at -13.8 ps where full-10's started at +2.5 ps, and added 653 cells. The scan
-reorder gave 1,647 to 421 hops into a later flop (full-10 1,566 to 400). The
-cause of the shift misses was not traced.
+at -3.2 ps where full-10's started at +2.5 ps, and added 270 cells. The scan
+reorder gave 1,647 to 421 hops into a later flop (full-10 1,566 to 400).
+
+The shift misses were traced on 4_2_repair_func_fast.odb, in the shift
+session's own set-up (FF, shift SDC). Of the 264 endpoints under the 5 ps
+margin, 263 are D pins of scan flops fed straight from input ports: 199 from
+the PHY receive ports into the cycle generators (clk_q, worst -3.2 ps) and 64
+from the AXI R and B ports and ahb_haddr (clk_h, worst +0.1 ps). The last one
+is a scan hop in chain 13 at +5.0 ps. ASAP7's scan flop checks hold on D
+whatever SE is, so these paths are timed in shift mode too. In functional
+mode OpenSTA credits 8.4 ps (clk_q) and 8.7 ps (clk_h) of common clock path
+over the divider and the clock mux. In shift mode, clocked from scan_clk,
+the credit is 0.00 ps, so every such endpoint that the functional session
+left below about 13 ps falls under the margin. Of the 270 cells, 269 are
+BUFx2 on those port paths and one is on the scan hop. Every chain stays on
+one clock tree, and shift slack equals functional slack on all 11,767 scan
+inputs but that one hop, so the reorder and the tree's crossing set are not
+the cause. Release 1.2's tree (ref-12) loses the same credit, but its shift
+reference pin sat 11.6 ps (clk_q) and 13.1 ps (clk_h) later than its
+functional one, which covered the loss; why the reference pins moved was not
+traced.
 
 Global route
 ------------
