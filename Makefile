@@ -155,7 +155,8 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	touch $@
 
 # Clock skew and hold by flavor (flow/skew.tcl): clock buffers swap flavors
-# where a leaf still ends late or on a crossing over its aim, each swap
+# where a leaf or an SRAM clock pin still ends late, or a leaf ends a crossing
+# over its aim, each swap
 # measured at SS; at FF, cells on paths with under 2 ps of hold take slower
 # flavors. A swap is kept only where no mode at either corner loses setup or
 # hold slack under its floor; the fast sessions run first, so that the slow

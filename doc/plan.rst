@@ -659,6 +659,11 @@ without routing, since the flavors of a cell share one layout:
 * the same rules as the clock step, with SLVT on a late divided leaf's own
   chain and on itself, or LVT or RVT on the clk_core leaf at the other end
   of a crossing, each gain measured at SS;
+* an SRAM clock pin within 3 ps of its window's end takes SLVT on its own
+  driver chain (the driver, the repeater beside the pin and the pad
+  buffers), in the same way. In run full-12 the router left channel 2's
+  second page buffer at 357 ps, and its five chain buffers in SLVT made it
+  about 19.5 ps earlier;
 * at FF, every path with under 2 ps of hold takes slower flavors on its
   cells, from the endpoint back to the launching register, a step at a
   time;

@@ -20,7 +20,9 @@ source [file join [file dirname [info script]] crossing_pairs.tcl]
 #   itself, as far as needed and as long as its earliest sink stays 10 ps
 #   inside the window; where that is not enough for a crossing, the clk_core
 #   leaf at the other end takes LVT or RVT, as long as its latest sink stays
-#   3 ps inside clk_core's window. Each gain is measured in the session.
+#   3 ps inside clk_core's window. An SRAM clock pin within 3 ps of its
+#   window's end takes SLVT on its own driver chain in the same way. Each gain
+#   is measured in the session.
 # - check, once in each mode at each corner, FF first: the swaps are applied
 #   one by one, and a swap that takes the worst setup or hold slack under its floor
 #   (the worst slack before the swaps, or 5 ps of setup and 4 ps of hold,
@@ -116,6 +118,52 @@ proc own_chain {leaf} {
   return $chain
 }
 
+# The SRAM's driver, its repeater and its pad buffers, nearest the pin first
+proc sram_chain {driver} {
+  set chain [list $driver]
+  set inst $driver
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set upstream [$net getFirstOutput]
+    if {$upstream eq "NULL"} break
+    set up [$upstream getInst]
+    if {![string match clksram* [$up getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    lappend chain $up
+    set inst $up
+  }
+  return $chain
+}
+
+# SLVT on the buffers of a chain, largest measured gain first, until the need
+# is covered or the room is spent
+proc take_slvt {leaf chain need room} {
+  set before [pin_arrival $leaf Y]
+  set options {}
+  foreach inst $chain {
+    set flavor [flavor_of $inst]
+    if {$flavor eq "SL"} continue
+    swap_flavor $inst SL
+    lappend options [list $inst [expr {$before - [pin_arrival $leaf Y]}]]
+    swap_flavor $inst $flavor
+  }
+  set taken 0.0
+  set names {}
+  foreach option [lsort -real -decreasing -index 1 $options] {
+    lassign $option inst gain
+    if {$taken >= $need} break
+    if {$gain <= 0 || $taken + $gain > $room} continue
+    swap_flavor $inst SL
+    lappend names [$inst getName]
+    set taken [expr {$taken + $gain}]
+  }
+  return [list $names $taken]
+}
+
 if {$step eq "plan"} {
   # The same windows, trigger and margin as the ECO's clock step
   set windows {clk_core {300 350} clk_h {360 420} clk_q {360 420}}
@@ -191,29 +239,39 @@ if {$step eq "plan"} {
       puts [format "SKEW plan: %s (%s) is %.1f ps late and no leaf buffer" $leaf_name $clock $need]
       continue
     }
-    set before [pin_arrival $leaf Y]
-    set options {}
-    foreach inst [concat [list $leaf] [own_chain $leaf]] {
-      set flavor [flavor_of $inst]
-      if {$flavor eq "SL"} continue
-      swap_flavor $inst SL
-      lappend options [list $inst [expr {$before - [pin_arrival $leaf Y]}]]
-      swap_flavor $inst $flavor
-    }
-    set taken 0.0
-    set names {}
-    foreach option [lsort -real -decreasing -index 1 $options] {
-      lassign $option inst gain
-      if {$taken >= $need} break
-      if {$gain <= 0 || $taken + $gain > $room} continue
-      swap_flavor $inst SL
-      lappend plan [list [$inst getName] SL]
-      lappend names [$inst getName]
-      set taken [expr {$taken + $gain}]
+    lassign [take_slvt $leaf [concat [list $leaf] [own_chain $leaf]] $need $room] names taken
+    foreach name $names {
+      lappend plan [list $name SL]
     }
     dict set gained $leaf_name $taken
     puts [format "SKEW plan: %s (%s) %.1f ps late, %.1f ps of room: SLVT on %s, about %.1f ps" \
       $leaf_name $clock $need $room [expr {[llength $names] ? [join $names ", "] : "nothing"}] $taken]
+  }
+
+  # SRAM clock pins late against their window
+  # Each SRAM hangs on its tree through a driver chain of its own, which the
+  # tree script sizes on the placement estimate. In run full-12 the router
+  # left channel 2's second page buffer at 357 ps against clk_core's 350.
+  set sram_masters [::clock_arrival::macros]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {![dict exists $windows $clock]} continue
+    lassign [dict get $windows $clock] low high
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] getName] ni $sram_masters} continue
+      set latency [expr {[lindex [dict values $corners] 0] * 1e12}]
+      if {$latency <= $high - $trigger_ps} continue
+      set leaf [[[$iterm getNet] getFirstOutput] getInst]
+      set need [expr {$latency - ($high - $margin_ps)}]
+      set room [expr {$latency - ($low + $margin_ps)}]
+      lassign [take_slvt $leaf [sram_chain $leaf] $need $room] names taken
+      foreach name $names {
+        lappend plan [list $name SL]
+      }
+      puts [format "SKEW plan: %s (%s, %.1f ps) %.1f ps late, %.1f ps of room: SLVT on %s, about %.1f ps" \
+        [[$iterm getInst] getName] $clock $latency $need $room \
+        [expr {[llength $names] ? [join $names ", "] : "nothing"}] $taken]
+    }
   }
 
   # clk_core leaves at the other end of pairs still over the aim

@@ -193,7 +193,7 @@ scripts/check_floorplan.py.
 
 | target | result |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `skew`, `final` | ORFS stages in build/flow, each saving its database; `eco` trims the clock leaves on the extracted routed wires, then repairs slew, capacitance and hold in both modes and routes the design again; `skew` swaps clock buffer flavors where a leaf still ends late or on a crossing over its aim, keeping each swap only where no mode and corner loses slack under its floor |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `skew`, `final` | ORFS stages in build/flow, each saving its database; `eco` trims the clock leaves on the extracted routed wires, then repairs slew, capacitance and hold in both modes and routes the design again; `skew` swaps clock buffer flavors where a leaf or an SRAM clock pin still ends late, or a leaf ends a crossing over its aim, keeping each swap only where no mode and corner loses slack under its floor |
 | `make layout-image` | the routed picture of cells, clock tree, macros and pins from the final database |
 | `make views` | GDS, LEF, Liberty (a max and a min model at SS and at FF, every port's arcs from flat timing), netlist, SPEF, both mode SDCs written from the final database, the chip-level constraints of a model instance, the pin table and the clock and timing reports for integration, in build/flow/views |
 | `make signoff` | every stage, the views, the whole `signoff run` and beside it the project's own checks: the views read back, the timing models against flat timing, scan shift and four-state simulations of the final netlist, the clock report, the Vt share and utilization, the floorplan check and the feed points (`SIGNOFF_ARGS=--record` for a reference run) |
