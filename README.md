@@ -12,7 +12,7 @@ macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the final database of run full-9 without its wires:
+The picture shows the final database of run full-12 without its wires:
 standard cells in grey, clock tree cells in green, the clock root (the
 clk_core port buffer, the divider and the clock muxes) in red, the SRAM
 macros in blue and the pins in orange on the die edge. The eight page buffers
@@ -22,21 +22,21 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-Release 1.2 (commit f9d669b, run full-9) is the signed-off design. Its
-reference run is full-9 (runs/full_9.rst). A fresh clone of commit a748a8e,
-with an empty build folder, built every stage of the flow in one go in 4 h
-25 min. The clone then moved to commit f9d669b, which changes only views,
-checks and documents, and `make signoff SIGNOFF_ARGS=--record` there gives
-SIGNOFF PASS (28 checks pass, the lock among them; frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge). All eight of the project's
-own checks pass. The picture above and the targets below are of release 1.2
-unless a row says otherwise.
+The head of main is laid out and signed off by run full-12
+(runs/full_12.rst). `make signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS
+with 28 checks, the lock among them (frozen, antenna, rebuilt, levels,
+faults and record have nothing to judge), and all eight of the project's own
+checks pass. Full-12 reused run full-11's databases from synthesis to global
+route, whose flow inputs differ from the head's only in the form of the
+crossing query's result, and ran detailed route, the ECO, the skew and final
+stages and sign-off at commits 27b5c34 and 13d7e35. The picture above and
+the targets below are of full-12. It is not a release: `signoff run
+--release` was not run on it, and the Jihlava-NFC integration notes still
+describe release 1.2.
 
-The head of main is not laid out and not signed off. Against release 1.2 it
-changes the RTL, the hold repair and the crossing checks.
-
-**RTL.** Five repairs, each with its reason in the Jihlava-NFC plan (section
-RTL freeze) and a test in the bench (section Verification):
+**RTL.** Against release 1.2 the RTL has five repairs, each with its reason
+in the Jihlava-NFC plan (section RTL freeze) and a test in the bench
+(section Verification):
 
 - host reads open at a core or q reset are answered and their beats
   dropped, where 64 open single-beat reads used to hang the read channel;
@@ -51,116 +51,99 @@ RTL freeze) and a test in the bench (section Verification):
 - the AXI master has sixteen write tracking entries, eight of them for data
   bursts, so a page read's record never waits for a data response.
 
-The bench's 12 runs carry six new tests on existing runs (+then=). On the
-RTL and bench of commit d17f093, `signoff run --only coverage,mutants`
-catches 28 of 30 mutants and 19 of 20 in control logic, with 99.35% of
-lines and 98.78% of branches covered.
+The bench's 12 runs carry six new tests on existing runs (+then=).
 
-**Hold repair.** The tree stage had repaired timing in a session with both
-corners loaded, where OpenSTA gives each divided clock one latency up to its
-clock mux at both corners, so every hold path into clk_h and clk_q read
-about 47 ps short at FF (the Jihlava-NFC plan, section Measured size). From
-the tree on, every repair session loads one corner and one mode as sign-off
-does, with a 5 ps margin, and the scan chains are reordered by clock leaf
-once the tree is built (runs/cts_10.rst). Run full-10 (runs/full_10.rst)
-took this flow from full-9's placement to sign-off with 3,361 hold buffers
-against full-9's 11,853, 10,100.4 um2 of cell area (10,724.2) and 86.87 mW
-(86.97). Its verdict was SIGNOFF FAIL on one SE pin at 335 ps of slew (limit
-320 ps), which commit ac89e18 addresses by freeing the scan enable for the
-ECO's slew repair, and on the record check, whose recorded figures are
-release 1.2's.
+**Hold repair.** From the clock tree on, every repair session loads one
+corner and one mode as sign-off does, with a 5 ps margin, and the scan
+chains are reordered by clock leaf once the tree is built (runs/cts_10.rst).
+Full-12 ends with 3,463 hold buffers, against release 1.2's 11,853. At the
+tree stage the shift-mode session at FF adds 270 cells, 269 of them on paths
+from input ports into scan flop D pins, which lose 8.4 to 8.7 ps of
+common-path credit under scan_clk (runs/full_11.rst).
 
 **Crossings.** The clock report (scripts/clock_report.py, run by `make
 signoff`), the tree script, the ECO's clock step and the skew stage take
 their crossing sets from flow/crossing_pairs.tcl. It gives every register
 pair between clk_core and a divided clock that a timed path joins, in both
-directions, and the report fails where any pair is over 80 ps. Release 1.2
-measured each crossing endpoint's worst path alone, so its figures (76.9 ps
-for clk_h, 66.4 ps for clk_q) are lower bounds. A rebuild of release 1.2
-from empty (run ref-12, runs/ref_12.rst) repeats them, and on its final
-database every pair gives 85.3 ps for clk_h at SS, with 90 of 31,513 pairs
-over 80 ps (host FIFO storage into the AXI master's W registers), and
-66.8 ps for clk_q. Release 1.2 misses the crossing target by 5.3 ps.
-
-Run full-11 (runs/full_11.rst) took the repaired RTL through global route
-with no overflow. At SS with global-route parasitics its worst clk_h pair is
-89 ps (96 of 31,521 pairs over 80 ps, all from the clk_core abort register
-and the host FIFO into the AXI master's W registers) and its worst clk_q
-pair 77 ps. Full-9 and full-10 closed their crossings in the ECO's clock
-step, which full-11 did not reach. No run has yet taken the head of main to
-sign-off, and the crossing target is not shown met for it.
+directions, and the report fails where any pair is over 80 ps. In full-12
+the worst pair is 74 ps for clk_h and 73 ps for clk_q at SS, with none of
+the 49,769 pairs over 80 ps. Release 1.2 was measured on each crossing
+endpoint's worst path alone (76.9 and 66.4 ps). A rebuild of it from empty
+(run ref-12, runs/ref_12.rst) gives 85.3 ps for clk_h over every pair, so
+release 1.2 misses the crossing target.
 
 The ECO starts with a clock step on the routed database and its extracted
 wires (flow/eco_clock.tcl), because the tree script balances the leaves on
-the placement estimate while the router takes two clk_h wires round channel
-2's and channel 3's page buffers. A last stage after the ECO (flow/skew.tcl)
-swaps clock buffer flavors, which share one layout, where a leaf still ends
-late or a crossing is over its aim, and repairs the last hold misses at FF
-the same way. The Jihlava-NFC plan (section Crossing aims) gives the rules.
+the placement estimate while the router takes some clk_h wires round the
+page buffers. A last stage after the ECO (flow/skew.tcl) swaps clock buffer
+flavors, which share one layout, where a leaf or an SRAM clock pin still
+ends late or a crossing is over its aim, and repairs the last hold misses at
+FF the same way. In full-12 it took channel 2's second page buffer from
+357 ps, over clk_core's window, to 338 ps. The Jihlava-NFC plan (section
+Crossing aims) gives the rules.
 
 The hand-off has timing models for every port: a max and a min model at SS
 and at FF, whose arcs scripts/model_arcs.tcl takes from flat timing, and
 chip-level constraints for the divided-clock ports
 (constraints/jihlava_nfc_instance.sdc). `make signoff` compares the models
 with flat timing port by port (scripts/check_models.py): 2,516 setup and hold
-checks a corner, all within -1.0 to +0.9 ps in full-9. The Jihlava-NFC
+checks a corner, all within -1.0 to +0.9 ps in full-12. The Jihlava-NFC
 integration notes (section Timing models) give the rules for a chip timer.
 
 The pending list holds one row, a fault of the installed timer:
 OpenSTA's write_timing_model writes no arcs for the ports on clk_h and clk_q,
 whose clocks are generated inside the block, and writes its arcs without the
 SDC's derates, so release 1.1's models timed only the clk_core ports and read
-them 18 to 56 ps better than flat timing at SS. Tried again on full-9's
+them 18 to 56 ps better than flat timing at SS. Tried again on full-12's
 final database, the tool's SS model carries arcs on 148 of its 1,338 pins and
-on no port of clk_h or clk_q. scripts/model_arcs.tcl stands
-in for its arcs and scripts/check_models.py checks the result.
+on no port of clk_h or clk_q. scripts/model_arcs.tcl stands in for its arcs
+and scripts/check_models.py checks the result.
 
-What release 1.2 leaves thin: hold at FF has 3.0 ps of margin, the worst
-crossing misses its limit on every pair (85.3 ps, ref-12),
-and four clk_h leaves on a repair buffer of the tree net end at up to 415 ps
-with no delay buffer of their own.
+What full-12 leaves thin: hold at FF has 4.3 ps of margin, the crossings 6
+and 7 ps, and its stages up to global route were not run again at the head
+of main.
 
 RTL freeze is declared at commit 6b548d6 with the outline below (the
 Jihlava-NFC plan, section RTL freeze), which lists every later RTL change
-with its reason. The flow inputs of release 1.2 are those of 68136fe.
+with its reason.
 
 ## Targets
 
-Figures are from run full-9 (flow of commit a748a8e, sign-off at f9d669b) unless the row says otherwise.
+Figures are from run full-12 (sign-off at commit 13d7e35) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +21.4 ps worst over both modes and all corners | full-9 |
-| hold | met at every corner | +3.0 ps at FF in functional and in shift mode | full-9 |
-| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-9 |
-| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-9 |
-| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 304 to 349, clk_h 370 to 415, clk_q 364 to 396 ps (SPEF, SS) | full-9 |
-| skew | 80 ps within each clock and at crossings | within: 45, 44, 33 ps; crossings over every register pair 85.3 ps (clk_h, missed, 90 pairs over 80 ps) and 66.8 ps (clk_q); 76.9 and 66.4 ps on worst paths alone | ref-12 (rebuild of full-9) |
-| clock slew | 60 ps at TT on clock pins | 27.5 ps worst | full-9 |
-| data slew | 320 ps at SS | 0 pins over | full-9 |
-| SLVT share | at most 32% of cells | 11.6% at the floorplan, 6.9% final | full-9 |
-| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.0% start, 56.0% final | full-9 |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-9 |
-| static IR drop | within 2% per rail | 1.25% VDD, 1.38% VSS at 87.0 mW, fed at the bumps | full-9 |
-| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-9 (bench) |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | setup +36.7 ps worst over both modes and all corners | full-12 |
+| hold | met at every corner | +4.3 ps at FF in functional mode, +4.5 ps in shift mode | full-12 |
+| uncertainty | setup 3% of each period, hold 10 ps | in both SDCs; the sdc check passes | full-12 |
+| port budgets | codec 400 ps, AXI/AHB 1,000 ps, PHY 1,600 ps | in the SDC through at_mean_arrival; port-register skew passes | full-12 |
+| insertion | clk_core 300 to 350 ps, divided 360 to 420 ps, every sink | clk_core 308 to 344, clk_h 374 to 403, clk_q 367 to 399 ps (SPEF, SS) | full-12 |
+| skew | 80 ps within each clock and at crossings | within: 37, 29, 32 ps; crossings over every register pair 74 ps (clk_h) and 73 ps (clk_q), none over 80 ps | full-12 |
+| clock slew | 60 ps at TT on clock pins | 24.1 ps worst | full-12 |
+| data slew | 320 ps at SS | 0 pins over | full-12 |
+| SLVT share | at most 32% of cells | 9.3% at the floorplan, 5.7% final | full-12 |
+| outline | 2:1, long edges north and south, 53% starting utilization, frozen die 288.468 x 146.07 um | die 288.468 x 146.07 um (42,136.5 um2); 53.4% start, 54.9% final | full-12 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals M2 to M7, grid M8 and M9; routing check passes | full-12 |
+| static IR drop | within 2% per rail | 1.25% VDD, 1.63% VSS at 87.0 mW, fed at the bumps | full-12 |
+| throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-12 (sign-off's bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
-| read completion | record address at most 5 clk_h after the last codec beat | at most 4 clk_h over 5 records, with write responses up to 260 clk_h late and two channels | `+test=directed +then=read_bound` (bench of d17f093) |
-| size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 73,389 (hierarchical synthesis), 12 macros | 68,441 synthesized (sign-off's count), 81,782 final (11,853 of them hold buffers), 12 macros | full-9 |
-| coverage | 90% of lines and branches | 99.35% of lines, 98.78% of branches | bench of d17f093 |
-| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | bench of d17f093 |
-| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-9 |
-| timing models | every port, agreeing with flat timing | 2,516 port checks a corner within -1.0 to +0.9 ps (SS) and -0.5 to +0.7 ps (FF) | full-9 |
+| read completion | record address at most 5 clk_h after the last codec beat | at most 4 clk_h over 5 records, with write responses up to 260 clk_h late and two channels | `+test=directed +then=read_bound` (full-12, sign-off's bench) |
+| size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 73,389 (hierarchical synthesis), 12 macros | 70,025 synthesized (sign-off's count), 74,916 placed (3,463 of them hold buffers), 12 macros | full-12 |
+| coverage | 90% of lines and branches | 99.35% of lines, 98.78% of branches | full-12 |
+| mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-12 |
+| sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-12 |
+| timing models | every port, agreeing with flat timing | 2,516 port checks a corner within -1.0 to +0.9 ps (SS) and -0.5 to +0.5 ps (FF) | full-12 |
 
 Figures of all runs are in runs/table.rst. The cell count is over the
 requirements' estimate because an ASAP7 flop has no enable, so every stored
-bit of the queues and crossing FIFOs costs a flop and a hold multiplexer, and
-the tree and hold repair add about 13,000 cells (run full-9). The Jihlava-NFC plan
+bit of the queues and crossing FIFOs costs a flop and a hold multiplexer,
+and the tree, the hold buffers and repair add the rest. The Jihlava-NFC plan
 (section Measured size) gives the cells by unit and by flow step, and lists
 the three surviving mutants (section Verification).
 
 ## Release
 
-Release 1.2 is commit f9d669b, as built by run full-9 and judged by
+Release 1.2 is commit f9d669b (flow inputs of 68136fe), as built by run full-9 and judged by
 `signoff run --release`, which gives SIGNOFF PASS (runs/release_1_2.rst
 lists the commands, verdicts and the views with their checksums). Against
 release 1.1 it adds timing models for every port, a max and a min model a
@@ -170,7 +153,8 @@ its pin table, insertion, timing by clock pair, timing models, supply
 figures and views. Release 1.1 (commit 52179a5, run full-8,
 runs/release_1_1.rst) has the same databases and models for the clk_core
 ports only. Release 1.0 (commit 6d54426, run full-5, runs/release_1_0.rst)
-was not signed off.
+was not signed off. The RTL repairs and the crossing work after release 1.2
+are signed off by run full-12 but not released.
 
 ## Tools
 
