@@ -9,7 +9,7 @@ equal to full-11's except for flow/cts.tcl and flow/crossing_pairs.tcl. Both
 versions give the tree the same crossing register set, the register names at
 the two ends of every pair that flow/crossing_pairs.tcl returns (6,172). The
 first sign-off failed the project's clock report on one SRAM clock pin. The
-skew stage then took the SRAM rule of commit 13d7e35, and the skew and final
+skew stage then took the SRAM rule of commit 114edc9, and the skew and final
 stages and sign-off ran again.
 
 ============================ ======== ======== ========================================
@@ -20,7 +20,7 @@ detailed route               20:54    75 min   0 violations, 30.5 GB peak
 ECO                          22:10    88 min   752 cells, 0 route violations
 skew, final                  23:38    9 min    no swap
 views, sign-off              23:48    38 min   SIGNOFF PASS (lock not compared), clock report FAIL
-skew, final (13d7e35)        00:33    10 min   5 swaps on one SRAM's clock chain
+skew, final (114edc9)        00:33    10 min   5 swaps on one SRAM's clock chain
 views, sign-off              00:44    39 min   SIGNOFF PASS, 28 checks; own checks all pass
 ============================ ======== ======== ========================================
 

@@ -29,7 +29,7 @@ faults and record have nothing to judge), and all eight of the project's own
 checks pass. Full-12 reused run full-11's databases from synthesis to global
 route, whose flow inputs differ from the head's only in the form of the
 crossing query's result, and ran detailed route, the ECO, the skew and final
-stages and sign-off at commits 27b5c34 and 13d7e35. The picture above and
+stages and sign-off at commits 27b5c34 and 114edc9. The picture above and
 the targets below are of full-12. It is not a release: `signoff run
 --release` was not run on it, and the Jihlava-NFC integration notes still
 describe release 1.2.
@@ -109,7 +109,7 @@ with its reason.
 
 ## Targets
 
-Figures are from run full-12 (sign-off at commit 13d7e35) unless the row says otherwise.
+Figures are from run full-12 (sign-off at commit 114edc9) unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
