@@ -177,11 +177,29 @@ clk_q    3,324  363.5        379.8     396.3       227.2        238.8     255.4
 
 All figures are in ps. The sinks include the page buffer and descriptor cache
 clock pins (8 on clk_core, 4 on clk_h). Every sink lies inside its clock's
-window at SS. Skew within each clock is 45, 44 and 33 ps at SS. The worst
-crossing skew is 76.9 ps between clk_core and clk_h (u_host_fifo_to_host's
-storage to u_axi_master.m_axi_wdata[59]) and 66.4 ps between clk_core and
-clk_q (a channel 0 page buffer job FIFO pointer to its cycle generator),
-against the specification's 80 ps.
+window at SS. Skew within each clock is 45, 44 and 33 ps at SS.
+
+Crossing skew is taken over every pair of a clk_core register and a divided
+clock register that a timed path joins, in either direction (31,513 pairs
+with clk_h and 18,236 with clk_q). The specification allows 80 ps, and this
+layout misses it between clk_core and clk_h.
+
+======================= ======= ======= ==========================================
+crossing                SS, ps  FF, ps  worst pair at SS
+======================= ======= ======= ==========================================
+clk_core and clk_h      85.3    66.3    u_host_fifo_to_host storage to
+                                        u_axi_master.m_axi_wdata[121]
+clk_core and clk_q      66.8    43.9    channel 0's page buffer job kind FIFO
+                                        pointer to its cycle generator's
+                                        job_valid
+======================= ======= ======= ==========================================
+
+At SS, 90 of the clk_h pairs are over 80 ps, all from u_host_fifo_to_host's
+storage into u_axi_master's write data registers, whose clock pins sit near
+the late end of clk_h (413 ps at the worst pair).
+No clk_q pair is over 80 ps, and at FF no pair is. The figures are from
+scripts/clock_report.py on the final database of run ref-12, a rebuild of
+this release from an empty folder that repeats run full-9's clock figures.
 
 The Liberty models time every port against the clk_core pin (see Views).
 Their arcs already contain the block's insertion, so the chip's clock must be

@@ -393,10 +393,11 @@ descriptor i.
 A page read's record is written after all the data writes of the page, on the
 same write ID. Its write address is issued at most 5 clk_h cycles after the
 codec's last beat of the page's last codeword has been taken, when the write
-address channel is free and no data write of an earlier descriptor of the
-channel still waits for its response. With CONTROL.HOLD set, the record waits
-instead until every data write of the page has had its response. HOLD is read
-when the page read's record is due. Under HOLD every data write error of the
+address channel is free, no other record waits to send its write beat, and no
+data write of an earlier descriptor of the channel still waits for its
+response. With CONTROL.HOLD set, the record waits instead until every data
+write of the page has had its response. HOLD is read when the page read's
+record is due. Under HOLD every data write error of the
 page, and otherwise one that arrives before the record is selected for writing,
 gives the one record CODE 4. A page program or block erase completes after its
 status word. A CODE other than 0 halts the channel.
@@ -544,7 +545,8 @@ and the records of every channel follow these rules:
   still gives the second record with CODE 4, before the records of later
   descriptors.
 * The CODE 6 records of a channel are written only after every data write of
-  that channel has had its response.
+  that channel has had its response, apart from a record selected before the
+  abort, which waits only for the data writes of earlier descriptors.
 * A record selected for writing before the abort whose beat has not yet been
   passed to the AXI port's write data path is written with CODE 6, and sets
   HALTED and CODE 6 in STATUS. A second record keeps CODE 4.

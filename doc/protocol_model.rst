@@ -266,8 +266,9 @@ protocol" and "Jihlava-NFC interface, Registers".
    and comes before the record of every later descriptor of the channel. A
    record is issued only after every data write of the earlier descriptors of
    its channel has had its response." The 5 clk_h bound of a page read's record
-   then holds when the write address channel is free and no data write of an
-   earlier descriptor of the channel waits for its response. A page read's own
+   then holds when the write address channel is free, no other record waits to
+   send its write beat, and no data write of an earlier descriptor of the
+   channel waits for its response. A page read's own
    data ends at least one page time after the data of the descriptor before it,
    so the bound changes only for a data write response slower than that.
 3. Under "Ordering on the AXI port": "With CONTROL.HOLD clear, a record is
