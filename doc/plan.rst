@@ -18,8 +18,8 @@ Everything seen at the ports and registers is in the Jihlava-NFC interface, and
 the unit boundaries are in the Jihlava-NFC units. This note gives the floorplan,
 the clocking and the budgets behind them. Unless a figure is marked otherwise it
 is printed by ``python3 model/budgets.py`` (with ``FLOW_HOME`` set, since the
-macro sizes are read from the kit's LEF). Figures that only a run can give are
-marked "to be measured" with the run that will give them.
+macro sizes are read from the kit's LEF). Figures that only a run can give
+name the run that measured them.
 
 Data flow
 ---------
@@ -113,8 +113,8 @@ Units and cells
      - 8,000
 
 Rows marked x4 or x2 give the total of all instances. The plan totals 50,800
-cells after synthesis at OPQ_DEPTH 8. These are estimates until the first
-synthesis run gives cells by unit.
+cells after synthesis at OPQ_DEPTH 8. These are the first estimates, and
+Measured size gives the measured cells by unit.
 
 Placement adds port buffers, hold buffers and the clock tree. Hold buffers are
 budgeted on the macro inputs (address, write data, chip enable and write enable)
@@ -126,18 +126,22 @@ item                           inputs           cells
 descriptor caches, 2 to 5 each 1,056            2,112 to 5,280
 page buffers, 0 to 2 each      592              0 to 1,184
 port buffers                   1,321 ports      1,321
-clock tree                                      to be measured (first clock tree run)
+clock tree                                      not estimated (2,128 in full-12)
 total before the tree                           3,433 to 7,785
 ============================== ================ =====================================
 
 The caches get the larger allowance because they are clocked with the clk_h
-flops (see Clocks). The page buffers' clock pins are tapped up to 30 ps early,
-which covers half of the 50 ps hold and 10 ps of uncertainty, so most of their
-inputs need no buffer.
+flops (see Clocks). The page buffers' allowance assumed clock pins tapped up
+to 30 ps early, which would cover half of the 50 ps hold and 10 ps of
+uncertainty. They are tapped with the clk_core crossing flops instead (see
+Crossing aims), so their inputs take hold buffers as the caches' do. Growth
+after synthesis gives the measured hold buffers, which are far over this
+budget.
 
 OPQ_DEPTH moves the count by about 1,000 cells per entry (384 bits across the
-four channels). The first synthesis and placement runs set it within 4 to 16 to
-come nearest 50,000 placed cells, and the placed growth is reported separately.
+four channels). It is set to 4, the depth within 4 to 16 that comes nearest
+50,000 placed cells (run synth-1), and the placed growth is reported
+separately.
 
 ===== =========== =====================================
 depth synthesized placed, before the tree
@@ -158,31 +162,31 @@ Measured size
 The requirements estimated about 50,000 placed cells, and the unit table above
 is our first estimate (50,800 cells after synthesis at OPQ_DEPTH 8, 46,800 at
 depth 4). Both are kept as the estimates they were. The specified size is the
-measured size of the current RTL at OPQ_DEPTH 4, by unit in the table below.
+measured size of the RTL at OPQ_DEPTH 4, by unit in the table below.
 ``make unit-cells`` runs the flow's synthesis with the hierarchy kept and gives
-73,389 cells. The flow's own synthesis is flat and gives 68,453 cells in run
-full-8, whose synthesis inputs are the current ones, or 68,441 without the 12
-macros as sign-off counts them. A flat netlist names the
-unit of each flop but not of the gates, so the split comes from the
-hierarchical run, whose total is 7% higher because logic is not shared across
-unit boundaries there.
+74,667 cells on the RTL of commit 7e33166 (run units-1). The flow's own
+synthesis is flat and gives 70,037 cells in run full-12, or 70,025 without
+the 12 macros as sign-off counts them. A flat netlist names the unit of each
+flop but not of the gates, so the split comes from the hierarchical run,
+whose total is 7% higher because logic is not shared across unit boundaries
+there.
 
 =========================== ============== ========= ======= ======
 unit                        first estimate specified flops   macros
 =========================== ============== ========= ======= ======
 clock_reset                 300            58        19      0
 ahb_regs                    4,000          3,281     459     0
-descriptor_engine           7,000          8,792     1,180   0
+descriptor_engine           7,000          9,000     1,188   0
 descriptor_cache x4         800            620       132     4
-axi_master                  3,000          6,426     1,022   0
+axi_master                  3,000          7,264     1,189   0
 scatter_gather              5,000          5,939     501     0
 host_fifo x2                2,000          5,825     1,038   0
 operation_queue x4          7,700          8,424     1,592   0
-cycle_generator x4          10,000         10,445    1,976   0
-page_buffer x4              3,000          12,692    2,068   8
-sector_framer               8,000          10,870    1,636   0
+cycle_generator x4          10,000         10,593    1,976   0
+page_buffer x4              3,000          12,700    2,068   8
+sector_framer               8,000          10,946    1,636   0
 top level                   \-             17        0       0
-total                       50,800         73,389    11,623  12
+total                       50,800         74,667    11,798  12
 =========================== ============== ========= ======= ======
 
 The first estimate is at OPQ_DEPTH 8 and the specified size at 4. The flop
@@ -190,35 +194,39 @@ column counts the ten clock gates, which sit in the units that they gate.
 
 Most of the difference is stored bits. An ASAP7 flop has no enable, so every
 register that loads on an enable gets a hold multiplexer of two or three gates
-in front of its D pin, and 11,101 of the 11,603 flops in the flat netlist have
-one. A queue or crossing FIFO then costs about five cells per stored bit (the
-flop, its hold multiplexer and its share of the read select), where the first
-estimate allowed about 2.6 (1,000 cells for 384 bits). By unit:
+in front of its D pin. In release 1.2's flat netlist 11,101 of the 11,603
+flops have one. A queue or crossing FIFO then costs about five cells per
+stored bit (the flop, its hold multiplexer and its share of the read select),
+where the first estimate allowed about 2.6 (1,000 cells for 384 bits). By
+unit:
 
-* ``page_buffer`` (+9,692). The estimate covered the SRAM wrappers, ownership
+* ``page_buffer`` (+9,700). The estimate covered the SRAM wrappers, ownership
   and the port select. The RTL also holds the crossing FIFOs between the cycle
   generator on clk_q and the framer on clk_core: job (98 bits), grant, fill
   (64 bits) and drain (65 bits), two entries each, with a one-bit queue of job
   kinds beside the job FIFO. That is 458 stored bits per channel, and in
-  channel 0 the FIFOs take 2,411 of the unit's 3,173 cells.
+  channel 0 the FIFOs take about 2,400 of the unit's 3,175 cells.
 * ``host_fifo`` (+3,825). Each direction has four 128-bit entries, so the two
   FIFOs store 1,024 bits at 5.6 cells per flop, with a part select on the
   64-bit side.
-* ``axi_master`` (+3,426). Every AXI channel has a port register and a skid
+* ``axi_master`` (+4,264). Every AXI channel has a port register and a skid
   register, as every port of the block has. For the two 128-bit data channels,
   the two 60-bit address channels and the write strobes that is 784 flops, with
-  a select in front of each port register. The write tracking table adds
-  eight entries of 15 bits.
-* ``sector_framer`` (+2,870). Besides the eight-way select and the CRC-32 and
+  a select in front of each port register. The write tracking table holds
+  sixteen entries, at most eight of them for data bursts, and the read side
+  counts the open host reads of ID 0 up to READ_AHEAD.
+* ``sector_framer`` (+2,946). Besides the eight-way select and the CRC-32 and
   randomizer of each lane, the framer holds six FIFOs (transmit beats, receive
   beats, jobs in flight, the schedule, host jobs and read results) with 942
-  stored bits, which take 5,167 of its cells. Each 64-bit randomizer takes 762
-  cells and each CRC-32 527.
-* ``descriptor_engine`` (+1,792). Beyond the estimate's function the RTL has
+  stored bits, which take about 5,200 of its cells. Each 64-bit randomizer
+  takes about 760 cells and each CRC-32 about 530.
+* ``descriptor_engine`` (+2,000). Beyond the estimate's function the RTL has
   the second record of a failed data write from the design review, with write
   and program error tags of two entries per channel, a held read result per
   channel and a two-entry record queue with 59-bit addresses. Each channel also
-  keeps 16-bit AVAIL, RECORDS and taken counts with their adders.
+  keeps 16-bit AVAIL, RECORDS and taken counts with their adders. At an
+  abort the engine holds a channel's CODE 6 records until the AXI master
+  reports none of the channel's data writes open.
 * ``operation_queue`` (+724, or +4,724 against the 3,700 that the estimate
   gives at depth 4). An operation is 98 bits, so the four queues store 1,568
   bits. At 5.3 cells per flop an entry costs about 2,100 cells across the four
@@ -227,7 +235,7 @@ estimate allowed about 2.6 (1,000 cells for 384 bits). By unit:
   cuts each run into bursts at 256-byte boundaries, with a 56-bit address
   incrementer and a burst count in each direction, and keeps a four-entry job
   queue for each direction.
-* ``cycle_generator`` (+445) is within 5% of the estimate.
+* ``cycle_generator`` (+593) is within 6% of the estimate.
 * ``ahb_regs`` (-719). AVAIL and RECORDS are kept in the descriptor engine and
   only read through the register multiplexer, so the file holds 459 flops,
   most of them in four 59-bit ring heads, four 32-bit timing registers, the
@@ -239,62 +247,107 @@ estimate allowed about 2.6 (1,000 cells for 384 bits). By unit:
   gate, so this unit holds only the divider, three clock muxes, three reset
   synchronizers and the abort flops.
 
-Nothing was padded or cut to meet either estimate.
+The figures inside the page buffer and framer are from the unit run of
+release 1.2's RTL (73,389 cells in all), whose page buffer, framer and FIFO
+modules are unchanged since. Units-1 gives the framer 76 cells and the page
+buffers 8 more than that run; the cause was not traced. Nothing was padded or
+cut to meet either estimate.
 
 Growth after synthesis
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Placement, the clock tree and the hold repair take run full-8 from 67,693
-placed cells to 81,794 in its final netlist, or 81,782 without the macros.
+Placement, the clock tree and the repair take run full-12 from 69,290 placed
+cells to 74,928 in its final netlist, or 74,916 without the macros.
 scripts/cell_count.py groups the cells of a final netlist by the names that
-each flow step gives them. Run full-5 is given beside it.
+each flow step gives them. Release 1.2 (run full-9, whose databases equal
+those of run full-8) is given beside it.
 
-======================================= ======= ======= ================================
-group                                   full-5  full-8  added by
-======================================= ======= ======= ================================
-logic                                   51,019  51,019  synthesis
-flops and clock gates                   11,613  11,613  synthesis
-ties, clock muxes and scan port buffers 480     480     synthesis, floorplan, scan
-port buffers                            1,230   1,230   floorplan
-repair buffers                          3,356   3,442   placement, global route and ECO
-clock tree                              1,986   2,145   clock tree and ECO clock step
-hold buffers                            13,948  11,853  clock tree, global route and ECO
-SRAM macros                             12      12      \-
-total                                   83,644  81,794
-======================================= ======= ======= ================================
+======================================= =========== ======= ================================
+group                                   release 1.2 full-12 added by
+======================================= =========== ======= ================================
+logic                                   51,019      52,369  synthesis
+flops and clock gates                   11,613      11,788  synthesis
+ties, clock muxes and scan port buffers 480         481     synthesis, floorplan, scan
+port buffers                            1,230       1,229   floorplan
+repair buffers                          3,442       3,458   placement, global route and ECO
+clock tree                              2,145       2,128   clock tree and ECO clock step
+hold buffers                            11,853      3,463   clock tree, global route and ECO
+SRAM macros                             12          12      \-
+total                                   81,794      74,928
+======================================= =========== ======= ================================
 
-The hold buffers are far over the 3,433 to 7,785 planned above.
-scripts/hold_chains.py follows each one forward through the hold, repair and
-port buffers after it to the pins where its chain ends, and names the driver
-of each chain. Logic means the input of a gate other than a flop or a macro.
-On the final databases of the two runs it gives the table below. Full-8's
-buffers form 8,746 chains, the longest of nine.
+The logic and flops of full-12 include the RTL changes after release 1.2 (see
+RTL freeze), mostly the AXI master's sixteen write tracking entries.
 
-======================================= ======= =======
-the hold buffer leads to                full-5  full-8
-======================================= ======= =======
-logic only                              7,506   6,176
-scan inputs only                        3,185   3,054
-flop data inputs only                   1,542   1,516
-scan inputs and logic                   1,056   782
-macro inputs only                       443     204
-macro inputs and logic                  207     112
-scan enable inputs                      9       9
-total                                   13,948  11,853
-======================================= ======= =======
+scripts/hold_chains.py follows each hold buffer forward through the hold,
+repair and port buffers after it to the pins where its chain ends, and names
+the driver of each chain. Logic means the input of a gate other than a flop
+or a macro. Full-12's hold buffers form 1,971 chains, the longest of six
+(release 1.2: 8,746 chains, the longest of nine).
 
-An earlier split of full-5 (3,124, 1,056, 1,289 and 8,125) was made without a
-script in the repository and is replaced by this one. The two agree only on the
-buffers that reach scan inputs and logic. The scan inputs are repaired at the
-functional clocks because the flow leaves the scan enable free.
+======================================= =========== =======
+the hold buffer leads to                release 1.2 full-12
+======================================= =========== =======
+logic only                              6,176       2,519
+scan inputs only                        3,054       316
+flop data inputs only                   1,516       347
+scan inputs and logic                   782         31
+macro inputs only                       204         112
+macro inputs and logic                  112         138
+scan enable inputs                      9           0
+total                                   11,853      3,463
+======================================= =========== =======
 
-Of full-8's hold buffers, 10,827 were added by the repair of the clock tree
-stage, 690 at global route, 50 by the functional ECO step and 286 by the shift
-ECO step, and none was removed later (the same script with ``--stage`` on the
-run's 4_1_cts, 5_1_grt, 5_4_eco_clock, 5_4_eco_func and 5_4_eco databases).
+Of full-12's final hold buffers, 2,714 come from the tree stage's repair, 6
+from global route, 264 from the ECO's functional steps and 479 from its
+shift step (the same script with ``--stage`` on the run's 4_cts, 5_1_grt,
+5_4_eco_clock, 5_4_eco_func, 5_4_eco and 5_5_skew databases, which counts
+each buffer under the first of them that holds it). Of the tree stage's shift-mode cells, 269 of 270 are on paths
+from input ports into scan flop D pins, which get 8.4 to 8.7 ps less
+common-path credit under scan_clk than in functional mode (run record
+full-11).
 
-Hold buffers by class
-^^^^^^^^^^^^^^^^^^^^^
+Hold repair
+^^^^^^^^^^^
+
+From the clock tree on, every repair session loads one corner and reads one
+mode's constraints with the scan enable held, as sign-off does:
+
+* the tree stage builds the tree and reorders each scan chain by leaf, the
+  flops of one leaf together and the latest first (flow/scan/reorder.tcl),
+* flow/repair.tcl repairs setup and hold at SS, hold at FF in the functional
+  mode, hold at FF in the shift mode, and setup and hold at SS again,
+* global routing repairs at SS alone,
+* the ECO's functional step runs once at SS and once at FF, ahead of its
+  shift step, and its slow session repairs setup to 25 ps on the extracted
+  wires, because the earlier stages repair setup to no margin on estimated
+  wires.
+
+The margin is 5 ps at both corners. On full-9's routed database, of the
+9,323 endpoints whose hold at FF the placement estimate put under 20 ps, 98%
+read at most 4.4 ps worse once extracted (scripts/endpoint_slack.tcl and
+scripts/hold_estimate.py). The rest are repaired on extracted wires in the
+ECO.
+
+Each rule removes a cause of needless hold buffers (run record cts-10).
+
+* With both corners loaded, OpenSTA gives each divided clock one latency up
+  to its clock mux at both corners, the fast corner's early arrival and the
+  slow corner's late one. Hold at FF then takes a capture clock that reads
+  about 47 ps late, so every hold path into clk_h or clk_q reads that much
+  short. On full-9's tree the mean clk_h sink reads 272.6 ps at FF with both
+  corners loaded and 249.3 ps with the fast corner alone (375.0 against
+  395.2 ps at SS), while clk_core reads the same either way.
+* With the scan enable free, the functional constraints time paths from the
+  scan_en port into SE pins, which no sign-off mode has.
+* Chains stitched by location at global placement, before the tree exists,
+  hop from one clock leaf to another. Reordered by leaf, the hops into a
+  flop clocked more than 1 ps later fall from 1,566 to 400, for 16 mm more
+  of scan links (44.6 mm in all).
+
+A session that traces hold outside the flow must also set the flow's M5
+clock wire parasitics. With the platform's 51 ohm/um estimate, full-9's
+tree reads -31.8 ps of hold at FF where the flow's setting gives +3.7 ps.
 
 scripts/hold_trace.tcl times the worst hold path through every hold buffer,
 one mode and one corner a session, and scripts/hold_classes.py classes each
@@ -303,8 +356,9 @@ where that path would miss hold in some mode at FF or SS with the delay of
 every hold buffer on it taken off. This is a first-order test, since the
 change in load and wire is ignored. The repair column is the slack that the
 tree stage's repair saw at the buffer's endpoint, on 4_1_cts.odb with every
-hold buffer removed again. Full-9's final database (6_final.odb and its
-SPEF) gives these classes, the largest first, ps as medians:
+hold buffer removed again. Release 1.2's final database (run full-9,
+6_final.odb and its SPEF) gives these classes, the largest first, ps as
+medians. The scripts have not been run on full-12.
 
 ================================================ ======= ====== ====== ======= ========
 class (launch to capture, endpoint, path)        buffers needed FF     no buf  repair
@@ -330,96 +384,29 @@ all                                              11,853  5,614  31.2   1.2
 
 FF is the worst functional slack through the buffer at FF, and "no buf" the
 slack of that path at its worst view without the hold buffers' delay. The
-smaller classes include 9 buffers on the scan_en port's paths into SE pins,
-which no sign-off mode times, and the 76 on scan hops from the scan_in
-ports. About half of the buffers are not needed. Every hold loop (1,018) and
-every path from clk_h to clk_q (1,256) meets hold without its buffers, and
-the crossing FIFO entries carry a median of about 74 ps of hold-buffer delay
-where a few ps would do. The input ports and the SRAM inputs need almost all
-of theirs, mostly in the shift mode for the PHY inputs.
+smaller classes include 9 buffers on the scan_en port's paths into SE pins
+and 76 on scan hops from the scan_in ports. About half of release 1.2's
+buffers are not needed. Every hold loop (1,018) and every path from clk_h to
+clk_q (1,256) meets hold without its buffers, and the crossing FIFO entries
+carry a median of about 74 ps of hold-buffer delay where a few ps would do.
+The input ports and the SRAM inputs need almost all of theirs, mostly in the
+shift mode for the PHY inputs.
 
 The crossing registers sit apart by construction. The divided clocks pass
 the divider flop and a clock mux before their trees, so at FF their capture
 registers sit 30.5 ps (clk_h) and 30.4 ps (clk_q) after the clk_core
-registers that launch into them (medians; every one of the 3,170 buffered
-crossings with both registers timed is captured later). Between clk_h and
-clk_q the skew is about -2 ps. Those paths run from the operation queues'
-FIFO entries into the cycle generators' job registers (859) and from the
-AHB file's NV-DDR3 timing registers into the wait counters (397).
+registers that launch into them (release 1.2, medians; every one of the
+3,170 buffered crossings with both registers timed is captured later).
+Between clk_h and clk_q the skew is about -2 ps. Those paths run from the
+operation queues' FIFO entries into the cycle generators' job registers and
+from the AHB file's NV-DDR3 timing registers into the wait counters.
 
-Why the repair added them
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The tree stage repaired timing in the session that built the tree, with both
-corners loaded. There OpenSTA gives each divided clock one latency up to its
-clock mux at both corners, the fast corner's early arrival and the slow
-corner's late one. On full-9's 4_1_cts.odb the mean clk_h sink reads
-272.6 ps at FF with both corners loaded and 249.3 ps with the fast corner
-alone (375.0 against 395.2 ps at SS), and clk_core reads the same either way.
-Hold at FF takes the capture clock's late arrival, which read about 47 ps
-late, so every hold path into clk_h or clk_q read that much short, the paths
-from clk_h into clk_q among them. With
-both corners loaded the worst hold slack after the repair is -16.5 ps at FF
-(the flow's own report said -16.3 ps), and with the fast corner alone it is
-+3.7 ps. The repair also read the functional constraints with the scan
-enable free, so it timed paths from the scan_en port into SE pins that no
-sign-off mode has, and it used a 10 ps margin over the constraints' 10 ps of
-uncertainty. With the tree stage's buffers removed, 5,251 endpoints were
-under 10 ps at FF in the repair's view and 4,297 with the fast corner alone
-and the enable held; the difference lies almost wholly on the crossings
-(run record cts-10).
-
-An earlier trace that read -31.8 ps on the same database had loaded the fast
-corner alone but left the clock wires at the platform's estimate of
-51 ohm/um. With the flow's M5 setting restored it reads +3.7 ps.
-
-The scan hops come from the chain order. The chains were stitched by
-location at global placement, before the tree existed, and most hops passed
-from one clock leaf to another, 1,566 of them into a flop clocked more than
-1 ps later.
-
-Repair as sign-off times it
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-From the tree on, every repair session loads one corner and reads one mode's
-constraints with the scan enable held, as sign-off does:
-
-* the tree stage builds the tree and reorders each scan chain by leaf, the
-  flops of one leaf together and the latest first (flow/scan/reorder.tcl),
-* flow/repair.tcl repairs setup and hold at SS, hold at FF in the functional
-  mode, hold at FF in the shift mode, and setup and hold at SS again,
-* global routing repairs at SS alone,
-* the ECO's functional step runs once at SS and once at FF, ahead of its
-  shift step.
-
-The margin is 5 ps at both corners. On full-9's routed database, of the
-9,323 endpoints whose hold at FF the placement estimate put under 20 ps, 98%
-read at most 4.4 ps worse once extracted (scripts/endpoint_slack.tcl and
-scripts/hold_estimate.py). The rest are repaired on extracted wires in the
-ECO. On full-9's placement the tree stage then added 2,610 hold buffers,
-where full-9's had added 10,827 (run record cts-10). The scan reorder alone
-took the buffers that lead to scan inputs from 1,517 to 238 at global route,
-for 16 mm more of scan links (44.6 mm in all).
-
-Run full-10 took this flow through detailed routing with 2,611 hold buffers,
-no overflow and no route violation (run record full-10). Two faults showed in
-its ECO and are fixed in the flow, but no run has taken the fixes to
-sign-off yet:
-
-* setup at SS was +2.3 ps on the routed database. The tree and global route
-  repair setup to no margin on estimated wires, and full-9 had reached
-  +21.4 ps only because its clock step made five clk_core leaves later. The
-  ECO's slow session now repairs setup to 25 ps on the extracted wires.
-* the clock step's incremental route stopped with DRT-1231 on a pin that no
-  change touched. The clock step no longer routes: the repair steps read the
-  extraction from before it, and the shift step routes the whole design.
-
-doc/hold_full9.png marks full-9's 11,853 hold buffers in red on its final
-database, and doc/hold_full10.png full-10's 3,361 on its own (``make
-hold-image``). Those left sit at the PHY
-pins on the south edge and the codec pins on the east edge (input ports into
-their port registers), at the descriptor caches' data pins, and among the
-crossing registers of the north band and the cycle generators.
+doc/hold_full9.png marks release 1.2's 11,853 hold buffers in red on its
+final database, and doc/hold_full12.png full-12's 3,463 on its own (``make
+hold-image``). Those left in full-12 sit at the PHY pins on the south edge
+and the codec pins on the east edge (input ports into their port
+registers), at the descriptor caches' data pins, and among the crossing
+registers of the north band and the cycle generators.
 
 Clocks
 ------
@@ -471,26 +458,25 @@ descriptor cache clock pins           365 to 385     with the clk_h flops
 
 The 30 to 60 ps left of the crossing limit is the room for each tree's own
 spread and OCV. Because the fixed delay of the divided trees is 60 ps longer in
-RVT, the divider, the scan muxes and the divided tree buffers use LVT or SLVT
-cells named in the tree builder's buffer list. clk_core's tree is padded at its
-root to land in its window.
+RVT, the divider, the scan muxes and every clock tree buffer use SLVT or LVT
+cells named in the tree builder's buffer list.
 
 The SRAM taps follow the second review (the Jihlava-NFC design review, R2-6),
-except for the page buffers, whose early tap broke the crossing limit.
+except for the page buffers, where an early tap breaks the crossing limit.
 
 * Page buffer clock pins are tapped with the clk_core crossing flops, 6 ps
   ahead of clk_core's latest sink. A page buffer takes its write data straight
   from the storage flops of its clk_q fill FIFO, whose read side is a plain
-  multiplexer, so the macro is a crossing register. Tapped 20 ps ahead of the
-  clk_core mean (run cts-5), one pin sat 107 ps ahead of its clk_q data. The
-  50 ps hold of the macro inputs is met by buffers.
+  multiplexer, so the macro is a crossing register. A tap 20 ps ahead of the
+  clk_core mean puts a pin up to 107 ps ahead of its clk_q data (run
+  cts-5). The 50 ps hold of the macro inputs is met by buffers.
 * Descriptor cache clock pins are clocked with the clk_h flops and get no early
-  tap. A 40 ps tap would have put them at 325 to 345 ps, below 360. Their hold
+  tap. A 40 ps tap would put them at 325 to 345 ps, below 360. Their hold
   is met by buffers on the inputs, budgeted in Units and cells.
 
 Distances from the clock root give a first check of the windows. The rate
 below is taken from the DR-11 case (490 ps at 331 um in LVT, less the 190 ps
-of fixed delay), so these are estimates until the first clock tree run.
+of fixed delay), so these are estimates.
 
 ==================================== ========= ================
 sink                                 distance  estimated insertion
@@ -505,11 +491,8 @@ codec port registers                 201 um    236 ps
 The caches are the farthest divided sinks, and with the clock pin at the north
 end they would land above the 385 ps aim. The macros are therefore placed with
 their clock pins at the south end (see Floorplan). The clk_core sinks land near
-240 ps before padding, so the root pad is about 100 ps. clk_q sinks land early
-and are padded by the tree builder.
-
-Insertion and skew per clock and at the crossings are to be measured (first
-clock tree run, by the project's insertion and skew report).
+240 ps before padding, and clk_q sinks land early and are padded by the tree
+builder. The routed figures are in Crossing aims.
 
 Crossing aims
 ~~~~~~~~~~~~~
@@ -528,8 +511,11 @@ parts, which must add up to 80 ps or less:
 
 The clk_core crossing registers are therefore held at the late end of their
 window and the divided trees at the early end of theirs, and both are kept
-narrow. The tree script finds the crossing registers from the timing paths
-between the clocks and gives each group of sinks its own window.
+narrow. The crossing registers are the two ends of every register pair
+between clk_core and a divided clock that a timed path joins, in either
+direction (flow/crossing_pairs.tcl). The tree script, the ECO's clock step,
+the skew stage and the clock report all take that set, and the tree script
+gives each group of sinks its own window.
 
 ======================================= ============== ==========================
 item                                    routed aim     set by
@@ -544,89 +530,52 @@ gap and spreads, worst crossing         50 ps          18 + 12 + 20
 ======================================= ============== ==========================
 
 The 30 ps left of the limit is for the estimate. The tree is built on
-placement parasitics, and in run full-4 the routed arrival of a sink differed
-from that estimate by a spread of 9 ps in clk_core, 12 ps in clk_h and 21 ps
-in clk_q (5th to 95th percentile). The last root pad also lands up to 10 ps
-past its aim. The aims in the script are the routed aims above, moved by the
-mean offsets of full-4 (24 ps for the latest clk_core sink, 2 ps and 4 ps for
-the earliest clk_h and clk_q sinks).
+placement parasitics, and the routed arrival of a sink differs from that
+estimate by a spread of 9 ps in clk_core, 12 ps in clk_h and 21 ps in clk_q
+(5th to 95th percentile, run full-4). The last root pad also lands up to
+10 ps past its aim. The aims in the script are the routed aims above, moved
+by the mean offsets of full-4 (24 ps for the latest clk_core sink, 2 ps and
+4 ps for the earliest clk_h and clk_q sinks).
 
 The tree script measures in the tree stage's session, which loads both
 corners. There each divided clock's early arrival up to its clock mux is
 the fast corner's at SS too, so the mean of early and late reads about 20 ps
-early for clk_h and clk_q (run record cts-10).
-The small offsets of the divided clocks hold that error too: the placement
-estimate reads about 20 ps late against routed wires, as clk_core's 24 ps
-shows, and the two cancel. The aims stay as they are while the tree is
-built in that session.
+early for clk_h and clk_q (run record cts-10). The small offsets of the
+divided clocks hold that error too: the placement estimate reads about
+20 ps late against routed wires, as clk_core's 24 ps shows, and the two
+cancel. The aims stay as they are while the tree is built in that session.
 
-Leaf clusters are held to 30 um of span (half perimeter of the sinks' box)
-and 20 sinks, with each leaf buffer at the center of its sinks. The one leaf
-of full-4 that broke these bounds drove 20 sinks over 42 x 23 um from its east
-end. Routed, it was about 45 ps later than the rest of clk_h compared with the
-estimate, and it set the latest clk_h sink (445 ps), the worst crossing
-(105 ps) and every clock slew miss.
+The tree script builds the leaves and the paths to them by these rules.
 
-Run cts-6 is the first tree built this way, taken to global routing only. The
-clock report on its global-routed database, with parasitics from the global
-routes (which read 33 to 35 ps above the extracted figures of full-4), gave
-these figures at SS:
+* Leaf clusters are held to 30 um of span (half perimeter of the sinks' box)
+  and 20 sinks, with each leaf buffer at the center of its sinks. A leaf of
+  20 sinks over 42 x 23 um, driven from its east end, routes about 45 ps
+  later than its estimate (run record full-4).
+* A leaf over 40 um from its tree buffer whose two L-shaped routes both
+  cross a macro moves to the tree buffer of its clock, within 60 um and
+  clear of the macros, that is closest in arrival. The estimate draws such a
+  wire straight over the macro, while the router takes it round the macro's
+  end.
+* A BUFx4 at a leaf input takes 26 to 35 ps, more than the 17 ps between a
+  crossing group's floor and 5 ps past the latest sink. A leaf's BUFx4 chain
+  therefore stops short, and one BUFx2 makes up the rest.
+* Each SRAM clock pin is driven through a second BUFx12 beside the pin, and
+  the long wire from the tap carries only that buffer's input. With the
+  macro pin's 25 fF at the far end of a long wire the estimate is poor (a
+  102 um wire read 37 ps slower than it routed, run record cts-7).
+* clk_core's tree buffers are SLVT like the divided trees'. In LVT its
+  balanced leaves end at about 372 ps in the estimate before any root pad.
+  The root pads only while clk_core is more than 10 ps short of its aim and
+  takes the rest from the root mux's flavor, because the smallest pad
+  (a BUFx2 in SLVT, 14 ps) overshoots.
 
-=========== ================ ================ ====================
-clock       full-4, ps       cts-6, ps        crossing, ps
-=========== ================ ================ ====================
-clk_core    365 to 411       348 to 387       \-
-clk_h       401 to 477       404 to 458       103, then 86
-clk_q       395 to 439       398 to 437       66, then 78
-=========== ================ ================ ====================
-
-The clk_core crossing registers spread over 35 ps there, against 12 ps in the
-flow's estimate, and the late ends of clk_core and clk_h are SRAM clock pins.
-Both crossings and the SRAM pins are still to be closed.
-
-Run full-5 routed the cts-6 tree. Its clock report at SS on the extracted
-database gave clk_core 322 to 355 ps, clk_h 348 to 430 ps and clk_q 370 to
-413 ps, with crossing skews of 102 and 81 ps. Four causes stood behind the
-misses (run record cts-7):
-
-* four split clk_h leaves east of channel 2's page buffers hung on a tree
-  buffer west of them, and the route around the macros made their eight
-  sinks 20 ps late,
-* 1,170 clk_core crossing registers stayed under their floor, because one
-  more BUFx4 in a chain would have passed the latest sink,
-* descriptor cache 0's 102 um clock wire was estimated 37 ps slower than it
-  routed,
-* the latest clk_core sink came out 17 ps under the flow's estimate, not the
-  24 ps of full-4.
-
-The tree script now moves such leaves to a tree buffer clear of the macros,
-ends a short chain with a BUFx2, drives each SRAM clock pin through a second
-BUFx12 beside the pin and aims clk_core's latest sink at 361 ps in its
-estimate. At global route (run cts-8) and moved by full-5's median offsets to
-its routed figures, the prediction is clk_core 317 to 355 ps, clk_h 366 to
-404 ps and clk_q 372 to 398 ps, with crossing skews of 53 and 56 ps. The
-latest clk_core sink is still about 5 ps over its window, since the smallest
-root pad (14 ps) overshoots the aim.
-
-Run full-6 built the tree afresh on the frozen core. With clk_core's tree in
-LVT its balanced leaves already ended at 372 ps in the flow's estimate,
-before any root pad, so clk_core's tree buffers now go to SLVT like the
-divided trees' (33 ps earlier on cts-8's tree), and the root takes its last
-few ps from the mux's flavor instead of a 14 ps pad. Routed, clk_core came
-out at 305 to 349 ps and clk_q at 363 to 396 ps, both inside their windows,
-and the clk_q crossing at 66 ps. clk_h ran from 371 to 442 ps, with a
-crossing of 112 ps, because of the leaves in the pocket east of channel 3's
-first page buffer: their tree buffer stands 57 um west, and the straight leg
-between them passes through the 2.16 um gap between the page buffers' tops
-and the descriptor caches' bottoms, which the leaf test counts as clear. The
-pocket and the channel between caches 2 and 3 above it are open only to the
-south, between channel 3's two page buffers. Two trials (run record cts-9)
-closed such gaps to the leaf test and relayed blocked leaves and SRAM taps;
-each moved the late end to another sink, and neither was kept.
-
-The router's detours are known only once the design is routed, so the ECO
-stage now judges the leaves on the extracted wires before its repair, in a
-step of its own at SS (flow/eco_clock.tcl):
+The router's detours are known only once the design is routed. The pocket
+east of channel 3's first page buffer and the channel between caches 2 and 3
+above it are open only to the south, and leaves there end at up to 442 ps
+routed, over clk_h's window (run full-6). Moving them at the tree stage moves the late end to other
+sinks (run record cts-9). The ECO stage therefore judges the leaves on the
+extracted wires before its repair, in a step of its own at SS
+(flow/eco_clock.tcl):
 
 * a leaf whose latest sink comes within 3 ps of its window's end, or that
   ends a crossing skewed by more than 77 ps, loses buffers from its own
@@ -639,31 +588,25 @@ step of its own at SS (flow/eco_clock.tcl):
 * a register clock pin whose edge is slower than 55 ps at SS gets a BUFx12
   of its own beside it, driven from its leaf.
 
-The changed nets are routed again and extracted before the repair steps.
 clk_core's crossing registers are meant to sit at the late end of its
-window, so no clk_core leaf is made earlier. On full-6's routed database the
-step took one delay buffer from each of nine clk_h leaves (seven of them
-round channel 3's first page buffer at 436 to 442 ps, 39 to 47 ps each), set
-five clk_core leaves of u_host_fifo_to_host's storage to LVT or RVT (8 to
-11 ps), against four clk_h leaves east of channel 3's page buffers that hang
-on a repair buffer of the tree net, and gave m_axi_wdata[34] its own buffer.
+window, so no clk_core leaf is made earlier. The clock step does not route,
+because an incremental route of its few nets can stop with DRT-1231 on a pin
+that no change touched (run full-10). The repair steps read the extraction
+from before the clock step, and the ECO's shift step routes the whole design
+once.
 
-Run full-7 took that step to sign-off: all three clocks inside their windows
-and no clock pin over 60 ps, but a crossing to clk_h of 81 ps, since the
-nets that the step routes again, and the ECO's last route of the whole
-design, moved untouched leaves by up to 9 ps; and one scan input 0.07 ps
-short of hold at FF, fed from a register whose leaf the step had made 39 ps
-earlier. A last stage after the ECO (flow/skew.tcl) closes such remainders
-without routing, since the flavors of a cell share one layout:
+That route moves untouched leaves by up to 9 ps, and a hold repair can
+leave a path a fraction of a ps short (run full-7). A last stage after the
+ECO (flow/skew.tcl) closes such remainders without routing, since the
+flavors of a cell share one layout:
 
 * the same rules as the clock step, with SLVT on a late divided leaf's own
   chain and on itself, or LVT or RVT on the clk_core leaf at the other end
   of a crossing, each gain measured at SS;
 * an SRAM clock pin within 3 ps of its window's end takes SLVT on its own
   driver chain (the driver, the repeater beside the pin and the pad
-  buffers), in the same way. In run full-12 the router left channel 2's
-  second page buffer at 357 ps, and its five chain buffers in SLVT made it
-  about 19.5 ps earlier;
+  buffers) in the same way, because the tree script sizes those pads on the
+  placement estimate;
 * at FF, every path with under 2 ps of hold takes slower flavors on its
   cells, from the endpoint back to the launching register, a step at a
   time;
@@ -671,6 +614,23 @@ without routing, since the flavors of a cell share one layout:
   setup over 5 ps and its worst hold over 4 ps, or over its figure before
   the swaps where that is lower. The fast sessions run first, so that the
   slow ones check the setup of the hold swaps.
+
+The clock report (scripts/clock_report.py) on run full-12's final database
+and its SPEF gives these figures, at SS unless the column says FF. Every
+sink is inside its window.
+
+=============== ============ ============== ====================== ==========
+clock           window, ps   sinks, ps      crossing at SS         at FF
+=============== ============ ============== ====================== ==========
+clk_core        300 to 350   308 to 344     \-                     \-
+clk_h           360 to 420   374 to 403     74 ps (31,521 pairs)   50 ps
+clk_q           360 to 420   367 to 399     73 ps (18,248 pairs)   49 ps
+=============== ============ ============== ====================== ==========
+
+Skew within each clock is 37, 29 and 32 ps. The worst clk_h pair runs from
+u_host_fifo_to_host's storage to u_axi_master's write data registers, and
+the worst clk_q pair from channel 2's page buffer job kind FIFO pointer to
+its cycle generator. No pair is over 80 ps.
 
 Resets
 ------
@@ -737,8 +697,9 @@ scan (scan_clk, shift)      10,000  4,000         300         5,700
 
 All figures are in ps. The codec ports are the tightest, so their registers sit
 at the east edge next to the pins. Minimum delays are 0, so each port path
-needs its hold of 10 ps plus its register's offset from the mean. Port slack is
-to be measured (first routed run).
+needs its hold of 10 ps plus its register's offset from the mean. In run
+full-12 the worst port path has 101.7 ps of setup at SS (codec_tx_ready) and
+4.9 ps of hold at FF (codec_rx_data), in the flat timing of the model check.
 
 Throughput
 ----------
@@ -785,16 +746,16 @@ traffic a refill seldom finds more than one codeword ahead. The paced run
 The worst start is measured as well (+then=worst_start after +test=lane_rate).
 All four channels hold both buffers of a page program, and their PHYs take the
 first data word in the same cycle. Over eight programs a channel the bench
-measured 7,891 MB/s at one word per clk_q, with 32 data slots of channel 3
-waiting, at commit e81e36f. From that start at the NV-DDR3 pace a PHY can
+measures 7,891 MB/s at one word per clk_q (run full-12's sign-off). From that
+start at the NV-DDR3 pace a PHY can
 wait for data words during the first pages, as the case of three codewords
 ahead predicts. The three-ahead miss therefore costs throughput only at the
 start.
 
 The sustained workload (+test=workload) runs all four channels with back-to-back
 page programs and reads, mixed half and half, and prints
-``FIGURE throughput_mbps N``, which must reach 6,400. The figure is to be
-measured (+test=workload).
+``FIGURE throughput_mbps N``, which must reach 6,400. Run full-12's sign-off
+measures 7,174 MB/s.
 
 Floorplan
 ---------
@@ -816,8 +777,9 @@ utilization on that core          52.9%
 macro share of the core           32.9%
 ================================= ==========================================
 
-The cell area is the plan's estimate and is to be measured (first synthesis
-run). The outline joins the limits at RTL freeze.
+The cell area is the plan's estimate. Placed with scan in run full-12, the
+design fills 53.4% of the core on the frozen outline (see RTL freeze), and
+54.9% in its final database. The outline joins the limits at RTL freeze.
 
 ============================ =================================================
 region                       contents
@@ -915,9 +877,9 @@ average density, so the mesh is sized for the row.
 * The M9 straps carry the feed points, which follow the chip's bump pattern
   (the Jihlava-NFC integration notes, Supply).
 
-With 1.6 um M8 and M9 straps at 16.2 um the routed drop was 3.27% on VDD and
-3.61% on VSS (run full-1), and with the denser straps 1.24% and 1.36% at
-84.2 mW (run full-4). The macro powers are estimates.
+Run full-12's static drop is 1.25% on VDD and 1.63% on VSS at 86.97 mW. The
+macro powers are estimates. Straps of 1.6 um at 16.2 um give 3.27% and 3.61%
+(run full-1).
 
 Scan and test
 -------------
@@ -926,9 +888,8 @@ Every functional flop becomes a scan flop. The reset synchronizer flops and
 the divider flops are left out. There are 16 chains, each inside one clock
 domain, so no chain needs a lockup latch. The chains are shared out by domain
 flop count, each further chain going to the domain whose chains are longest.
-Until the first synthesis gives flop counts, the planned cells stand in for
-them (host FIFOs split evenly, operation queues counted in clk_h, where their
-storage is written).
+The table gives the split that the planned cells give (host FIFOs split
+evenly, operation queues counted in clk_h, where their storage is written).
 
 =========== ====== ========= =======
 OPQ_DEPTH   clk_h  clk_core  clk_q
@@ -938,21 +899,23 @@ OPQ_DEPTH   clk_h  clk_core  clk_q
 16          10     3         3
 =========== ====== ========= =======
 
-Chain lengths are to be measured (first synthesis run, after scan insertion).
+With the measured flop counts at depth 4 the split is 4 chains on clk_core
+of 717 flops, 7 on clk_h of 796 or 797 and 5 on clk_q of 664 or 665 (run
+full-11's placement, used by full-12).
+
 In shift mode scan_mode and scan_en are high and all trees run from scan_clk
 at 100 MHz. Clock gates are coarse (one per channel in the cycle generators,
 one per channel of descriptor logic and one per framer lane), with their test
 enable on scan_en.
 
 OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-so with scan_en held in shift mode the flow leaves the registers behind the
-gates untimed, while sign-off times them. In run full-5 that hid a hold miss
-of 9.3 ps at FF on 69 PHY inputs into the cycle generators' port registers.
-The ECO stage's shift-mode sessions therefore take the gates' test enables
-off the scan_en net while they read the constraints and repair hold, and
-join them again before the database is written (flow/eco.tcl). On full-5's
-database its report then gave the sign-off figure, -9.3 ps on the same 69
-endpoints.
+so with scan_en held in shift mode the flow would leave the registers behind
+the gates untimed, while sign-off times them. Such a session can miss hold
+on the PHY inputs into the cycle generators' port registers (9.3 ps at FF on
+69 of them in run full-5). The ECO stage's shift-mode sessions therefore take
+the gates' test enables off the scan_en net while they read the constraints
+and repair hold, and join them again before the database is written
+(flow/eco.tcl).
 
 Verification
 ------------
@@ -1009,15 +972,10 @@ run                   checks
 Each finding of the design review names the run that covers it (the Jihlava-NFC
 design review).
 
-The last sign-off mutant check ran as
-``signoff run signoff/jihlava_nfc.toml --only coverage,mutants`` on the RTL
-and testbench of commit d17f093. It caught 28 of 30 mutants over all modules
-and 19 of 20 in control logic. Three mutants drawn in the reset repairs'
-logic (channel 3's flushing register, the AW skid's drop on an abort and the
-second write error entry of channel 3) survived the first bench of those
-repairs and are caught by the steps that reset_writes and write_errors gained
-for them. These survive, and are weaknesses of the bench that we list rather
-than hide:
+In run full-12's sign-off the bench covers 99.35% of lines and 98.78% of
+branches, and the mutant check catches 28 of 30 mutants over all modules and
+19 of 20 in control logic. Three survive, and are weaknesses of the bench
+that we list rather than hide:
 
 * the descriptor cache's SRAM enable stuck at 1, which only adds reads whose
   data nothing uses (no effect at the ports);
@@ -1028,19 +986,27 @@ than hide:
 * the receive lane's busy term for its clock gate, which only matters for a
   codec that sends more beats than the stated counts.
 
+The read_bound check is stricter than the interface. The scoreboard holds a
+page read's record to 5 clk_h when no write address was valid at the codec's
+last beat and every earlier write of the channel had its response by then.
+It does not exempt a record that waits while two records of other channels
+wait to send their write beats, which the interface allows (section The
+descriptor protocol). A run that reaches that order would fail on a design
+that meets the interface. No run of the bench reaches it in run full-12's
+sign-off.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 
 ============================================= =================================
 figure                                        run record
 ============================================= =================================
-cells by unit, flop counts, cell area          synth-1
-placed cells, utilization                      place-1, place-2
-hold buffers at the tree and global route     cts-2, full-1
-insertion and skew per clock and at crossings  full-1 to full-9 (routed, SPEF)
-setup and hold slack per pair of clocks        full-1 to full-9 (routed, SPEF)
-port register skew, power, static IR drop      full-1, full-3 to full-9 (sign-off)
-throughput                                     +test=workload
+cells by unit, flop counts                     units-1
+placed cells, utilization, hold buffers        full-12
+insertion and skew per clock and at crossings  full-12 (routed, SPEF)
+setup and hold slack per pair of clocks        full-12 (routed, SPEF)
+port register skew, power, static IR drop      full-12 (sign-off)
+throughput                                     full-12 (sign-off's bench)
 ============================================= =================================
 
 RTL freeze

@@ -36,6 +36,7 @@ full-10    c322d63 sign-off        +21.6     0          +3.2        0        0  
 ref-12     f9d669b final database  \-        \-         \-          0        \-    \-      ref_12.rst (release 1.2 again, every-pair crossing 85.3 ps)
 full-11    40f88b9 global route    +6.9      0          -15.0       0        \-    \-      full_11.rst (reset repairs, stopped in detailed route)
 full-12    114edc9 sign-off        +36.7     0          +4.3        0        0     10,273  full_12.rst (SIGNOFF PASS, every-pair crossings 74 and 73 ps)
+units-1    4566cc4 synthesis       \-        \-         \-          \-       \-    \-      units_1.rst (hierarchy kept, cells by unit)
 ========== ======= =============== ========= ========== =========== ======== ===== ======= ============================
 
 Slack at placement is with ideal clocks, the worst over all nine ordered

@@ -22,44 +22,46 @@ the PHY pins on the south edge and the codec pins on the east edge.
 
 ## Status
 
-The head of main is laid out and signed off by run full-12
-(runs/full_12.rst). `make signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS
-with 28 checks, the lock among them (frozen, antenna, rebuilt, levels,
-faults and record have nothing to judge), and all eight of the project's own
-checks pass. Full-12 reused run full-11's databases from synthesis to global
-route, whose flow inputs differ from the head's only in the form of the
-crossing query's result, and ran detailed route, the ECO, the skew and final
-stages and sign-off at commits 27b5c34 and 114edc9. The picture above and
-the targets below are of full-12. It is not a release: `signoff run
---release` was not run on it, and the Jihlava-NFC integration notes still
-describe release 1.2.
+The head of main is signed off by run full-12 (runs/full_12.rst). `make
+signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS with 28 checks, the lock
+among them (frozen, antenna, rebuilt, levels, faults and record have nothing
+to judge), and all eight of the project's own checks pass. Full-12 took run
+full-11's databases up to global route, whose flow inputs differ from the
+head's only in the form of the crossing query's result, and ran the later
+stages at commits 27b5c34 and 114edc9. The picture above and the targets
+below are of full-12. It is not a release: `signoff run --release` was not
+run on it, and the Jihlava-NFC integration notes describe release 1.2.
 
-**RTL.** Against release 1.2 the RTL has five repairs, each with its reason
-in the Jihlava-NFC plan (section RTL freeze) and a test in the bench
-(section Verification):
+**RTL.** Five behaviours differ from release 1.2. Each change is listed with
+its reason in the Jihlava-NFC plan (section RTL freeze) and has a test in the
+bench (section Verification).
 
-- host reads open at a core or q reset are answered and their beats
-  dropped, where 64 open single-beat reads used to hang the read channel;
+- Host reads open at a core or q reset are completed on the AXI port, and
+  their beats are dropped.
 - ACTIVE falls after the last CODE 6 record of an abort, also when that
-  record is taken in the abort's last cycle;
-- data writes issued before a core or q reset keep their responses, so
-  records keep their order and the CODE 4 second record, and a record that
-  is still in the completion writer when an abort begins is written with
-  CODE 6;
-- an operation waits for rb_n of its chip enable before its first word, so
-  no command reaches a die that an abort left busy;
-- the AXI master has sixteen write tracking entries, eight of them for data
-  bursts, so a page read's record never waits for a data response.
+  record is taken in the abort's last cycle.
+- Data writes issued before a core or q reset keep their responses, so
+  records keep their order and the CODE 4 second record. A record still in
+  the completion writer when an abort begins is written with CODE 6.
+- An operation waits for rb_n of its chip enable before its first word, so
+  no command reaches a die that an abort left busy.
+- The AXI master has sixteen write tracking entries, at most eight of them
+  for data bursts, so a record never waits for a data response to free an
+  entry.
 
-The bench's 12 runs carry six new tests on existing runs (+then=).
+The bench's read_bound check holds a page read's record to 5 clk_h in one
+case that the interface exempts, a record waiting behind two other records'
+write beats, so it is stricter than the interface (the plan, section
+Verification).
 
 **Hold repair.** From the clock tree on, every repair session loads one
 corner and one mode as sign-off does, with a 5 ps margin, and the scan
-chains are reordered by clock leaf once the tree is built (runs/cts_10.rst).
-Full-12 ends with 3,463 hold buffers, against release 1.2's 11,853. At the
-tree stage the shift-mode session at FF adds 270 cells, 269 of them on paths
-from input ports into scan flop D pins, which lose 8.4 to 8.7 ps of
-common-path credit under scan_clk (runs/full_11.rst).
+chains are reordered by clock leaf once the tree is built (the Jihlava-NFC
+plan, section Hold repair). Full-12 has 3,463 hold buffers, where release
+1.2 has 11,853. Of the 270 cells that the tree stage's shift-mode session at
+FF adds, 269 are on paths from input ports into scan flop D pins, which get
+8.4 to 8.7 ps less common-path credit under scan_clk than in functional
+mode (runs/full_11.rst).
 
 **Crossings.** The clock report (scripts/clock_report.py, run by `make
 signoff`), the tree script, the ECO's clock step and the skew stage take
@@ -67,20 +69,18 @@ their crossing sets from flow/crossing_pairs.tcl. It gives every register
 pair between clk_core and a divided clock that a timed path joins, in both
 directions, and the report fails where any pair is over 80 ps. In full-12
 the worst pair is 74 ps for clk_h and 73 ps for clk_q at SS, with none of
-the 49,769 pairs over 80 ps. Release 1.2 was measured on each crossing
-endpoint's worst path alone (76.9 and 66.4 ps). A rebuild of it from empty
-(run ref-12, runs/ref_12.rst) gives 85.3 ps for clk_h over every pair, so
-release 1.2 misses the crossing target.
+the 49,769 pairs over 80 ps. Release 1.2 misses the target: over every pair
+its clk_h crossing is 85.3 ps at SS, with 90 of 31,513 pairs over 80 ps
+(run ref-12, a rebuild of release 1.2 from empty, runs/ref_12.rst).
 
-The ECO starts with a clock step on the routed database and its extracted
-wires (flow/eco_clock.tcl), because the tree script balances the leaves on
-the placement estimate while the router takes some clk_h wires round the
-page buffers. A last stage after the ECO (flow/skew.tcl) swaps clock buffer
-flavors, which share one layout, where a leaf or an SRAM clock pin still
-ends late or a crossing is over its aim, and repairs the last hold misses at
-FF the same way. In full-12 it took channel 2's second page buffer from
-357 ps, over clk_core's window, to 338 ps. The Jihlava-NFC plan (section
-Crossing aims) gives the rules.
+The tree script balances the leaves on the placement estimate, while the
+router takes some clk_h wires round the page buffers. The ECO therefore
+starts with a clock step on the routed database and its extracted wires
+(flow/eco_clock.tcl). A last stage after the ECO (flow/skew.tcl) swaps clock
+buffer flavors, which share one layout, where a leaf or an SRAM clock pin
+still ends late or a crossing is over its aim, and repairs the last hold
+misses at FF the same way. The Jihlava-NFC plan (section Crossing aims)
+gives the rules.
 
 The hand-off has timing models for every port: a max and a min model at SS
 and at FF, whose arcs scripts/model_arcs.tcl takes from flat timing, and
@@ -90,14 +90,14 @@ with flat timing port by port (scripts/check_models.py): 2,516 setup and hold
 checks a corner, all within -1.0 to +0.9 ps in full-12. The Jihlava-NFC
 integration notes (section Timing models) give the rules for a chip timer.
 
-The pending list holds one row, a fault of the installed timer:
-OpenSTA's write_timing_model writes no arcs for the ports on clk_h and clk_q,
-whose clocks are generated inside the block, and writes its arcs without the
-SDC's derates, so release 1.1's models timed only the clk_core ports and read
-them 18 to 56 ps better than flat timing at SS. Tried again on full-12's
-final database, the tool's SS model carries arcs on 148 of its 1,338 pins and
-on no port of clk_h or clk_q. scripts/model_arcs.tcl stands in for its arcs
-and scripts/check_models.py checks the result.
+The pending list holds one row, a fault of the installed timer. OpenSTA's
+write_timing_model writes no arcs for the ports on clk_h and clk_q, whose
+clocks are generated inside the block, and writes its arcs without the
+SDC's derates, which read the clk_core ports 18 to 56 ps better than flat
+timing at SS on release 1.1's database. On full-12's final database the
+tool's SS model carries arcs on 148 of its 1,338 pins and on no port of
+clk_h or clk_q. scripts/model_arcs.tcl stands in for its arcs and
+scripts/check_models.py checks the result.
 
 What full-12 leaves thin: hold at FF has 4.3 ps of margin, the crossings 6
 and 7 ps, and its stages up to global route were not run again at the head
@@ -127,8 +127,8 @@ Figures are from run full-12 (sign-off at commit 114edc9) unless the row says ot
 | static IR drop | within 2% per rail | 1.25% VDD, 1.63% VSS at 87.0 mW, fed at the bumps | full-12 |
 | throughput | 6,400 MB/s over the four PHY ports | 7,174 MB/s (workload), 7,891 MB/s from the worst start | full-12 (sign-off's bench) |
 | lane rate | 2,048 beats in 2,048 consecutive core cycles | met | `+test=lane_rate` |
-| read completion | record address at most 5 clk_h after the last codec beat | at most 4 clk_h over 5 records, with write responses up to 260 clk_h late and two channels | `+test=directed +then=read_bound` (full-12, sign-off's bench) |
-| size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 73,389 (hierarchical synthesis), 12 macros | 70,025 synthesized (sign-off's count), 74,916 placed (3,463 of them hold buffers), 12 macros | full-12 |
+| read completion | record address at most 5 clk_h after the last codec beat, absent contention | at most 4 clk_h over 5 records, with write responses up to 260 clk_h late and two channels | `+test=directed +then=read_bound` (full-12, sign-off's bench) |
+| size | about 50,000 placed cells in the requirements (an estimate); specified by unit at the measured 74,667 (hierarchical synthesis, run units-1), 12 macros | 70,025 synthesized (sign-off's count), 74,916 placed (3,463 of them hold buffers), 12 macros | full-12 |
 | coverage | 90% of lines and branches | 99.35% of lines, 98.78% of branches | full-12 |
 | mutants | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95.0% (19 of 20) | full-12 |
 | sign-off | `signoff run` gives SIGNOFF PASS | SIGNOFF PASS | full-12 |
