@@ -202,7 +202,7 @@ hold-image: $(STAMPS)/final.done
 # HAND-OFF VIEWS
 # Built from the final database and its one extracted SPEF, into views/ of the
 # flow folder. Each timing model is written in a session with only its own
-# corner loaded, since with both loaded the fast model took the slow
+# corner loaded, since with both loaded the fast model takes the slow
 # clock-to-output.
 VIEWS := $(WORK_HOME)/views
 VIEW_WORK := $(WORK_HOME)/views_work

@@ -533,9 +533,12 @@ The 30 ps left of the limit is for the estimate. The tree is built on
 placement parasitics, and the routed arrival of a sink differs from that
 estimate by a spread of 9 ps in clk_core, 12 ps in clk_h and 21 ps in clk_q
 (5th to 95th percentile, run full-4). The last root pad also lands up to
-10 ps past its aim. The aims in the script are the routed aims above, moved
-by the mean offsets of full-4 (24 ps for the latest clk_core sink, 2 ps and
-4 ps for the earliest clk_h and clk_q sinks).
+10 ps past its aim. The script's aims are the routed aims above moved by the
+estimate's mean offsets. The estimate reads the latest clk_core sink 17 to
+24 ps late (runs full-4 and full-5), so clk_core aims at 360 ps, about
+343 ps routed, and pads only while it is more than 10 ps short. The
+earliest clk_h and clk_q sinks read 2 ps early and 4 ps late (run full-4),
+so they aim at 364 and 368 ps.
 
 The tree script measures in the tree stage's session, which loads both
 corners. There each divided clock's early arrival up to its clock mux is
@@ -565,9 +568,9 @@ The tree script builds the leaves and the paths to them by these rules.
   102 um wire read 37 ps slower than it routed, run record cts-7).
 * clk_core's tree buffers are SLVT like the divided trees'. In LVT its
   balanced leaves end at about 372 ps in the estimate before any root pad.
-  The root pads only while clk_core is more than 10 ps short of its aim and
-  takes the rest from the root mux's flavor, because the smallest pad
-  (a BUFx2 in SLVT, 14 ps) overshoots.
+  The root takes its last few ps from the root mux's flavor (SLVT to LVT
+  about 4 ps, to RVT about 12 ps), because the smallest pad (a BUFx2 in
+  SLVT, 14 ps) overshoots.
 
 The router's detours are known only once the design is routed. The pocket
 east of channel 3's first page buffer and the channel between caches 2 and 3

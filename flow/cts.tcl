@@ -34,9 +34,9 @@ report_insertion "tree as built"
 # scan muxes, and their latest sinks must stay within 80 ps of clk_core's
 # crossing registers. Their tree buffers are moved to SLVT, so that the root
 # padding, not the tree, sets where they land. clk_core's tree goes to SLVT
-# too: in LVT its latest sink came out at 368 to 372 ps after leaf balancing,
-# before any root pad, in runs cts-8 and full-6 (about 355 ps routed, over the
-# window), and in SLVT it is about 32 ps earlier (cts-8 tree, 257 buffers).
+# too, because in LVT its latest sink lands past its window before any root
+# pad (368 to 372 ps after leaf balancing, about 355 ps routed, runs cts-8 and
+# full-6). SLVT takes about 32 ps off it (run cts-8).
 proc clock_cells {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -67,13 +67,12 @@ foreach mux {u_mux_c u_mux_h u_mux_q} {
 puts "cts: $swapped tree buffers moved to SLVT"
 
 # LEAF CLUSTERS
-# The tree builder lets a leaf grow past its cluster diameter and leaves its
-# buffer wherever legalization put it. In run full-4 one clk_h leaf drove 20
-# sinks over 42 x 23 um between two page buffers from its east end, for 177 ps
-# clock edges at TT and the latest clk_h sinks of the routed tree. A leaf whose
-# sinks span more than CLOCK_LEAF_SPAN (half perimeter of their box) or number
-# more than CLOCK_LEAF_FANOUT is split across its longer side, and every leaf
-# buffer is placed at the center of its own sinks.
+# A leaf whose sinks span more than CLOCK_LEAF_SPAN (half perimeter of their
+# box) or number more than CLOCK_LEAF_FANOUT is split across its longer side,
+# and every leaf buffer is placed at the center of its own sinks. The tree
+# builder lets a leaf grow past its cluster diameter and leaves its buffer
+# wherever legalization puts it, which can give 177 ps clock edges at TT (20
+# sinks over 42 x 23 um driven from one end, run full-4).
 set ::leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
 set ::leaf_fanout $::env(CLOCK_LEAF_FANOUT)
 
@@ -200,14 +199,11 @@ estimate_parasitics -placement
 report_insertion "root rebuilt"
 
 # LEAF INPUTS ACROSS MACROS
-# The placement estimate draws a leaf's input wire straight over the macros.
-# In run full-5 a clk_h leaf split off to the channel east of channel 2's page
-# buffers stayed on its tree buffer 56 um away on the west side. The route went
-# round the south end of both macros, and the wire to its chain took 43 ps with
-# 135 ps slew at SS, against 10 ps and 44 ps estimated, so its eight sinks came
-# out 20 ps after the rest of clk_h. A leaf over 40 um from its tree buffer
-# whose two L-shaped routes both cross a macro moves to the tree buffer of its
-# clock, within 60 um and clear of the macros, that is closest in arrival.
+# A leaf over 40 um from its tree buffer whose two L-shaped routes both cross
+# a macro moves to the tree buffer of its clock, within 60 um and clear of the
+# macros, that is closest in arrival. The placement estimate draws such a wire
+# straight over the macros, but the route goes round them (43 ps and 135 ps
+# slew at SS against 10 ps and 44 ps estimated, run full-5).
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -359,11 +355,10 @@ proc pad_root {mux clock statistic target {short 5}} {
 
 
 # LEAF BALANCING
-# The tree builder balances gated against free branches coarsely. In run
-# full-1 channel 3's gated clk_q tree came out 60 ps ahead of the ungated
-# clk_q leaves in the north, for 101 ps of routed clk_q skew. A sink group
-# that starts further ahead of its clock's latest sink than the clock's window
-# gets delay buffers in series, ahead of the root padding. A leaf buffer or
+# A sink group that starts further ahead of its clock's latest sink than the
+# clock's window gets delay buffers in series, ahead of the root padding. The
+# tree builder balances gated against free branches only coarsely (a gated
+# clk_q tree 60 ps ahead of the ungated leaves, run full-1). A leaf buffer or
 # clock gate that drives only sinks is delayed at its clock input. Sinks hung
 # on a buffer that also drives the tree get a chain of their own.
 #
@@ -371,24 +366,21 @@ proc pad_root {mux clock statistic target {short 5}} {
 # clk_core registers that exchange data with a divided clock are held within
 # 12 ps of clk_core's latest sink, the rest of clk_core within 30 ps and each
 # divided clock within 20 ps. The latest sink is taken once, before any
-# chain, and no chain may put a group more than 5 ps past it. In run cts-3,
-# which re-read it on every pass and counted 18 ps a buffer, chains that
-# overshot moved the reference and clk_core ran from 373 to 459 ps. The
-# buffer's delay is now measured after each pass.
+# chain, and no chain may put a group more than 5 ps past it, because chains
+# that overshoot a reference read again on every pass drag it along (clk_core
+# spread from 373 to 459 ps, run cts-3). The buffer's delay is measured again
+# after each pass.
 #
 # A BUFx4 at a leaf input takes 26 to 35 ps, more than the 17 ps between a
-# crossing group's floor and 5 ps past the latest sink. In run full-5, 1,170
-# of the 1,985 clk_core crossing registers stayed 3 to 18 ps under their floor
-# (325 to 340 ps routed, abort_c at 329 ps), whole leaves of them, since the
-# next BUFx4 would have overshot. The BUFx4 chain now stops short, and one
-# BUFx2 makes up the rest. Its first guesses are its delay at a clk_core leaf
-# input of full-5, 9 ps in SLVT and 16 ps in LVT, measured again after each
-# pass.
+# crossing group's floor and 5 ps past the latest sink. The BUFx4 chain stops
+# short and one BUFx2 makes up the rest, so that a leaf that one more BUFx4
+# would push past the limit still reaches its floor. The BUFx2 starts from
+# its delay at a clk_core leaf input, 9 ps in SLVT and 16 ps in LVT (run
+# full-5), and is measured again after each pass.
 #
-# Each pass is legalized before it is measured. In run cts-7 the chains were
-# legalized only after the script, and the u_sector_framer transmit tree went
-# from 335 to 368 ps to 331 to 377 ps, because its tree buffer nets, with
-# branches of 60 to 80 um, changed shape as the stacked chain buffers moved.
+# Each pass is legalized before it is measured, because moving the stacked
+# chain buffers reshapes tree buffer nets with branches of 60 to 80 um and
+# shifts their sinks.
 set ::leaf_windows {clk_core 30 clk_h 20 clk_q 20}
 set ::crossing_window 12
 set ::fine_pad_steps {BUFx2_ASAP7_75t_SL 9 BUFx2_ASAP7_75t_L 16}
@@ -585,28 +577,26 @@ foreach clock {clk_core clk_h clk_q} {
 }
 report_insertion "leaves balanced"
 
-# clk_core's latest sink aims at 346 ps routed and each divided clock's
-# earliest at 364 to 366 ps, which puts the crossing registers at the facing
-# ends of their windows. The aims are in the flow's estimate. In run full-4 the
-# routed latest clk_core sink came out 24 ps under that estimate, the earliest
-# clk_h sink 2 ps over it and the earliest clk_q sink 4 ps under it. In run
-# full-5 the latest clk_core sink came out 17 ps under (372 to 355 ps, over
-# the window). A BUFx4 pad is about 24 ps, so the last 20 ps are made up with
-# a BUFx2. Even in SLVT that adds 14 ps, and in runs cts-7 and cts-8 it took
-# the latest sink from about 354 to 368 ps, 351 ps routed at full-5's offset,
-# with the earliest sink at 317 ps routed: 38 ps of spread in a 50 ps window.
-# So clk_core aims at 360 ps, about 343 ps routed, pads only while it is more
-# than 10 ps short and takes the rest with the mux's flavor.
+# clk_core's latest sink aims at 360 ps, about 343 ps routed, and each
+# divided clock's earliest at 364 to 366 ps routed, which puts the crossing
+# registers at the facing ends of their windows. The aims are in the flow's
+# estimate, which reads the latest clk_core sink 17 to 24 ps late against
+# routed wires, the earliest clk_h sink 2 ps early and the earliest clk_q sink
+# 4 ps late (runs full-4 and full-5). A BUFx4 pad is about 24 ps, so the last
+# 20 ps are made up with a BUFx2. Even an SLVT BUFx2 adds 14 ps, which leaves
+# clk_core 38 ps of spread in its 50 ps window (runs cts-7 and cts-8), so
+# clk_core pads only while it is more than 10 ps short and takes the rest
+# with the mux's flavor.
 pad_root u_mux_c clk_core latest 360 10
 pad_root u_mux_h clk_h earliest 364
 pad_root u_mux_q clk_q earliest 368
 
 # SHIFT-MODE ROOTS
-# In shift mode scan_clk reaches the divided clocks' muxes without the divider
-# flop, so those trees ran about 50 ps earlier against clk_core than in
-# functional mode, and hold from clk_q flops into the page buffers failed
-# there (run full-1, -13 ps at FF). The scan_clk input of each divided mux is
-# delayed by the functional difference between its root and clk_core's.
+# The scan_clk input of each divided mux is delayed by the functional
+# difference between its root and clk_core's. In shift mode scan_clk reaches
+# those muxes without the divider flop, so their trees would run about 50 ps
+# earlier against clk_core than in functional mode and miss hold from clk_q
+# flops into the page buffers (-13 ps at FF, run full-1).
 proc root_arrival {mux clock} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins u_clock_reset.$mux.u_cell/Y] vertices] 0] rise 1]
   return [expr {[dict get $times $clock slow] * 1e12}]
@@ -631,25 +621,20 @@ foreach {mux clock} {u_mux_h clk_h u_mux_q clk_q} {
 # whose arrival, plus the new buffer and its wire to the pin, is closest to
 # its aim. The page buffers take write data straight from the storage flops of
 # the clk_q fill FIFOs, so they are clk_core crossing registers and aim 6 ps
-# ahead of clk_core's latest sink. Tapped 20 ps ahead of the clk_core mean in
-# run cts-5, one of them was 107 ps ahead of its clk_q data. The descriptor
-# caches are clocked with the clk_h flops. Hung straight on a leaf,
-# a macro's pin and wire slowed that leaf's clock edges to 100 ps at TT (run
-# full-1), against 60 ps allowed.
+# ahead of clk_core's latest sink. The descriptor caches are clocked with the
+# clk_h flops. No macro hangs straight on a leaf, because its pin and wire
+# slow that leaf's clock edges to 100 ps at TT against 60 ps allowed (run
+# full-1).
 #
 # The macro pin's 25 fF and up to 60 um of wire make the driver far slower
-# than a buffer in the tree. In run full-4 the pins landed 35 to 65 ps after
-# their aims, which put the descriptor caches at 435 to 440 ps routed. In run
-# full-5 the estimate of such a wire still missed by up to 37 ps (descriptor
-# cache 0, 102 um from its tap: 89 ps estimated, 52 ps routed), since the
-# pin's load sits at the far end. A second BUFx12 therefore stands beside each
-# macro pin, and the long wire carries only its input, which the estimate
-# followed within a few ps on the leaf inputs of full-5. The
-# first choice uses 35 ps plus 0.4 ps/um. The taps are then chosen again from
-# each pin's estimated arrival, taking the latest tap that does not pass the
-# aim, and BUFx2 buffers ahead of the driver make up what is left. Tree
-# buffers are 40 ps or more apart in arrival, and in run cts-5 the taps alone
-# left the page buffer pins from 32 ps early to 37 ps late.
+# than a buffer in the tree, and the estimate of such a wire misses by up to
+# 37 ps, since the pin's load sits at the far end (run full-5). A second
+# BUFx12 therefore stands beside each macro pin, so that the long wire
+# carries only a buffer input, which the estimate follows within a few ps.
+# The first choice uses 35 ps plus 0.4 ps/um. The taps are then chosen again
+# from each pin's estimated arrival, taking the latest tap that does not pass
+# the aim, and BUFx2 buffers ahead of the driver make up what is left, since
+# tree buffers are 40 ps or more apart in arrival.
 set sram_driver_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::sram_wire_rate 0.4
 set tree_pins {}

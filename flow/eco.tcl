@@ -92,7 +92,7 @@ if {$step eq "func"} {
   if {$::env(CORNERS) eq "slow"} {
     # The scan enable is a constant in both modes, so OpenSTA gives its net
     # no slew and repair_design passes it over. It is freed for this repair
-    # only: run full-10 reached sign-off with 335 ps at an SE pin.
+    # only, since sign-off does see its slew (335 ps at an SE pin, run full-10).
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     set_case_analysis 0 [get_ports scan_en]
@@ -151,11 +151,11 @@ foreach inst $changed {
   }
 }
 
-# The router stopped twice on run full-5 with DRT-1231, no access point on the
-# scan enable pin of a flop that no change touched, first with only the
-# changed nets unrouted and then with every net of the cells beside them too.
 # Before the last detailed route every wire goes, and the router takes the
-# whole design again along the kept guides.
+# whole design again along the kept guides. When only the changed nets are
+# unrouted, or also every net of the cells beside them, the router stops with
+# DRT-1231 (no access point) on the scan enable pin of a flop that no change
+# touched (run full-5).
 if {$step eq "shift"} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -164,8 +164,8 @@ if {$step eq "shift"} {
   }
 }
 
-# The clock step also routes again the nets that its removed delay buffers
-# and new clock buffers joined.
+# The clock step also takes the wires off the nets that its removed delay
+# buffers and new clock buffers joined.
 if {$step eq "clock"} {
   foreach net $::eco_clock_nets {
     dict set nets [$net getName] $net
@@ -181,20 +181,19 @@ dict for {name net} $nets {
 puts "ECO $step: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$step.rpt
 
-# Only the shift step routes, the whole design at once. The clock step routed
-# its own few nets up to run full-9, so that the repair steps could read them
-# extracted, but in run full-10 that route stopped with DRT-1231 as above, and
-# a second route of the whole design would cost 75 minutes more. The repair
-# steps now read the extraction from before the clock step, which lacks only
-# the short nets that the step joined or added; they are routed with the rest
-# in the shift step and extracted for the figures after the ECO.
+# Only the shift step routes, the whole design at once. A route of the clock
+# step's own few nets can stop with DRT-1231 as above (run full-10), and a
+# second route of the whole design would cost 75 minutes more. The repair
+# steps therefore read the extraction from before the clock step, which lacks
+# only the short nets that the step joined or added. Those are routed with
+# the rest in the shift step and extracted for the figures after the ECO.
 if {$step in {func clock}} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
 }
 
-# On run full-4 this took 27 minutes and 32 GB at 8 threads with only the
-# changed nets unrouted; with every net it takes about 75 minutes.
+# The route of the whole design takes about 75 minutes, against 27 minutes
+# and 32 GB at 8 threads with only the changed nets unrouted (run full-4).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${step}_drc.rpt -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 9010 "the ECO left unrouted nets"

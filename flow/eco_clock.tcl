@@ -3,17 +3,11 @@
 # mode, on the routed database and its extracted wires, ahead of the repair.
 #
 # The tree script balances the leaves on the placement estimate, which draws
-# each wire straight. In run full-6 the router took two clk_h wires round
-# channel 2's and channel 3's page buffers:
-# - the wire from clkbuf_5_16_0_clk_h_regs to the delay chain of
-#   clkbuf_leaf_split_108 went down past the page buffers' south ends and up
-#   again, so 23 sinks (u_axi_master.m_axi_wdata, w_skid_data and channel 3's
-#   operation queue) came out at 432 to 442 ps, over clk_h's window of 360 to
-#   420 ps, and set the crossing skew of 112 ps;
-# - the leaf wire of clkbuf_leaf_split_125 reached m_axi_wdata[34], in the
-#   5.4 um pocket between the two page buffers, from the south after 110 um,
-#   and its clock pin had a 74.3 ps edge at TT (sign-off's clocks check;
-#   the limit is 60 ps) and 77 ps here at SS.
+# each wire straight, while the router can take a clock wire round the page
+# buffers. Such a detour can put a whole leaf past clk_h's window (23 sinks at
+# 432 to 442 ps, 112 ps of crossing skew, run full-6), or give a clock pin in
+# the pocket between two page buffers a 74.3 ps edge at TT, against the 60 ps
+# of sign-off's clocks check.
 # Here each leaf is judged on the routed wires:
 # - a leaf whose latest sink is later than its clock's window less a margin,
 #   or that ends a crossing skewed by more than the limit less a margin,
@@ -23,22 +17,22 @@
 #   end gets a delay buffer, as long as it stays inside its window;
 # - a register clock pin whose edge is slower than the slew bound gets a
 #   BUFx12 of its own beside it, driven from its leaf.
-# The changed nets are routed again in this step, and the repair steps read
-# the wires extracted from its database.
+# The changed nets lose their wires here and are routed with the rest of the
+# design in the ECO's shift step (see flow/eco.tcl).
 
 # Insertion windows at SS in ps, from the plan's clock tree section (the same
 # as scripts/clock_report.py).
 set windows {clk_core {300 350} clk_h {360 420} clk_q {360 420}}
 # A leaf is trimmed once its latest sink comes within 3 ps of its window's
-# end: on full-6 the figures of this session equalled the routed clock
-# report's within 1 ps. It then aims 10 ps inside, since removing a chain
+# end, since the figures of this session match the routed clock report's
+# within 1 ps (run full-6). It then aims 10 ps inside, since removing a chain
 # buffer changes the route of the net above it. clk_core's crossing registers
 # are meant to sit at the late end of its window (the plan's clock tree
 # section), so nothing short of the trigger moves.
 set trigger_ps 3
 set margin_ps 10
-# The clocks check allows 60 ps at TT. On full-6 the slow pin read 74.3 ps at
-# TT and 77.0 ps here at SS, and the next one 32 ps at SS.
+# The clocks check allows 60 ps at TT, and this session reads a slow pin a
+# few ps slower at SS than sign-off at TT (77.0 against 74.3 ps, run full-6).
 set slew_bound_ps 55
 
 set block [ord::get_db_block]
@@ -116,11 +110,10 @@ dict for {clock pins} $latencies {
 # CROSSINGS
 # The crossing skew between clk_core and a divided clock, the divided
 # register's insertion less the clk_core register's at SS, may be 80 ps at
-# most (the specification's clock targets). After the late leaves of full-6
-# were trimmed, the worst pair was a clk_h register of u_host_fifo_to_host at
-# 414 ps, inside its window, against a clk_core register at 326 ps: 87 ps. A
-# leaf is trimmed, too, where one of its sinks ends a crossing pair skewed by
-# more than the limit less the trigger, until the pair is the margin inside.
+# most (the specification's clock targets), which a pair can exceed with both
+# registers inside their windows (414 against 326 ps, run full-6). A leaf is
+# trimmed, too, where one of its sinks ends a crossing pair skewed by more
+# than the limit less the trigger, until the pair is the margin inside.
 # The pairs are every register pair that a timed path joins, in both
 # directions, as the clock report measures them.
 source [file join [file dirname [info script]] crossing_pairs.tcl]
@@ -240,15 +233,12 @@ foreach entry $late_left {
 # EARLY CLK_CORE CROSSING LEAVES
 # Where a divided leaf has no delay buffer of its own left to take, its pair
 # is closed from the other end: the clk_core leaf is made later, as long as
-# its latest sink stays the trigger inside clk_core's window. In full-6, four
-# clk_h leaves east of channel 3's page buffers hang straight on a repair
-# buffer of the tree net (wire11803) and reached 404 to 414 ps, while the
-# clk_core leaves of u_host_fifo_to_host's storage beside them stood at 327 to
-# 334 ps, 8 to 13 ps early for the aim. The steps are the leaf buffer in LVT
-# or RVT in place of SLVT, measured here (the layout of the flavors is the
-# same, so the wires stay), or a BUFx2 ahead of the leaf, at its delay at a
-# clk_core leaf input in the tree script's last pass on full-6. The smallest
-# step that covers the need is taken, else the largest that fits.
+# its latest sink stays the trigger inside clk_core's window. The steps are
+# the leaf buffer in LVT or RVT in place of SLVT, measured here (the layout of
+# the flavors is the same, so the wires stay), or a BUFx2 ahead of the leaf,
+# at its delay at a clk_core leaf input in the tree script's last pass (run
+# full-6). The smallest step that covers the need is taken, else the largest
+# that fits.
 set core_need {}
 foreach pair $crossing_pairs {
   lassign $pair core_leaf divided_leaf skew

@@ -81,9 +81,9 @@ for inst in block.getInsts():
     else:
         cell_area += area
 
-# The outline is frozen with the RTL, from the core that full-1's netlist
-# gave at UTILIZATION and ASPECT. Sized afresh from each netlist, the die of run
-# full-5 came out four sites wider and missed the frozen die area.
+# The outline is frozen with the RTL, at the core that the netlist of run
+# full-1 gives at UTILIZATION and ASPECT, since a die sized afresh from each
+# netlist can miss the frozen die area (four sites wider in run full-5).
 core_width = FROZEN_CORE[0]
 core_height = FROZEN_CORE[1]
 if abs(snap(core_width, site_width) - core_width) > 1e-6 or abs(snap(core_height, row_height) - core_height) > 1e-6:

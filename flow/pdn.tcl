@@ -10,10 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M9 straps. M6 and M8 both run horizontally, so every M8 strap lies over
 # an M6 strap of its own net, and each VSS strap lies over the M6 pair after
 # its VDD strap's pair. The M9 straps are the block's supply pins and carry the feed points.
-# At 1.6 um every 16.2 um the M8 and M9 straps left 3.3% of static drop
-# between the bumps (run full-1), and the straps may be at most 2 um wide. So
 # M8 has a 2 um strap of each net every 10.8 um, over every other M6 strap of
-# its net, and M9 one every 5.4 um.
+# its net, and M9 one every 5.4 um, because 1.6 um straps every 16.2 um leave
+# 3.3% of static drop between the bumps (run full-1) and no strap may be wider
+# than 2 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] hooks checks.tcl]
 # Timing repair after the clock tree, one mode and one corner a session, as
 # sign-off times them. With both corners loaded, OpenSTA gives each divided
 # clock one latency up to its clock mux at both corners, the fast corner's
-# early arrival and the slow corner's late one: on run full-9's tree,
-# clk_h's mean sink read 272.6 ps at FF against 249.3 ps with the fast corner
-# alone, and 375.0 against 395.2 ps at SS. The repair there saw hold misses
-# on every path from clk_core into the divided clocks that no corner has.
+# early arrival and the slow corner's late one. The repair then sees hold
+# misses on every path from clk_core into the divided clocks that no corner
+# has (clk_h's mean sink at 272.6 ps at FF against 249.3 ps with the fast
+# corner alone, run full-9).
 set mode $::env(REPAIR_MODE)
 set repair_corner $::env(CORNERS)
 if {[llength $repair_corner] != 1} {

@@ -3,15 +3,12 @@ source [file join [file dirname [info script]] hooks checks.tcl]
 source [file join [file dirname [info script]] crossing_pairs.tcl]
 
 # CLOCK SKEW BY FLAVOR ON THE REPAIRED DATABASE
-# The ECO's clock step judges the leaves on the routed wires and trims them,
-# but the nets that it routes again, and the ECO's last route of the whole
-# design, move other leaves by up to 10 ps (run full-7: after the clock step,
-# u_axi_master.m_axi_wdata[51], a clk_h register whose leaf was not touched,
-# went from 405 to 414 ps, and its crossing from u_host_fifo_to_host's
-# storage reached 83 ps against 80). This stage closes what is left without
-# routing: it only swaps clock buffers between flavors (SLVT, LVT, RVT),
-# whose layouts are the same, so every wire stays and the extracted wires of
-# the ECO still hold.
+# This stage only swaps clock buffers between flavors (SLVT, LVT, RVT), whose
+# layouts are the same, so every wire stays and the extracted wires of the ECO
+# still hold. The ECO's clock step judges the leaves on the routed wires and
+# trims them, but the ECO's route of the whole design afterwards moves other
+# leaves by up to 10 ps (a crossing at 83 ps against 80, run full-7). This
+# stage closes what is left without routing.
 #
 # Each step (SKEW_STEP) is a session of its own with one corner and mode:
 # - plan, at SS in functional mode: a clk_h or clk_q leaf whose latest sink
@@ -28,7 +25,7 @@ source [file join [file dirname [info script]] crossing_pairs.tcl]
 #   (the worst slack before the swaps, or 5 ps of setup and 4 ps of hold,
 #   whichever is lower) is dropped. The last check writes the database. A
 #   swap dropped in a later session stays applied in the earlier sessions'
-#   checks of the swaps after it; on full-6's database none was dropped.
+#   checks of the swaps after it.
 #   At FF a check also repairs hold by flavor (HOLD BY FLAVOR below).
 set step $::env(SKEW_STEP)
 set mode $::env(SKEW_MODE)
@@ -250,8 +247,8 @@ if {$step eq "plan"} {
 
   # SRAM clock pins late against their window
   # Each SRAM hangs on its tree through a driver chain of its own, which the
-  # tree script sizes on the placement estimate. In run full-12 the router
-  # left channel 2's second page buffer at 357 ps against clk_core's 350.
+  # tree script sizes on the placement estimate, so a routed pin can end past
+  # its window (357 ps against clk_core's 350, run full-12).
   set sram_masters [::clock_arrival::macros]
   dict for {clock pins} [::clock_arrival::latencies] {
     if {![dict exists $windows $clock]} continue
@@ -375,11 +372,10 @@ foreach entry $plan {
 # At FF, an endpoint whose hold slack is under 2 ps gets slower flavors on
 # its path, a step at a time (SLVT to LVT to RVT), from the cell nearest the
 # endpoint back to the launching register, each step measured, until its
-# slack reaches 2 ps. In full-7 the ECO's last route of the whole design left
-# the scan input of u_scatter_gather.w_previous[71] at -0.1 ps at FF in both
-# modes, fed straight from the output of w_previous[127], whose leaf the
-# clock step had made 39 ps earlier. A slower flavor costs setup, which the
-# sessions at SS check afterwards against their floors.
+# slack reaches 2 ps. Such misses follow the clock step, which can move the
+# leaf that launches a direct scan path 39 ps earlier and leave -0.1 ps of
+# hold at FF (run full-7). A slower flavor costs setup, which the sessions at
+# SS check afterwards against their floors.
 if {$::env(CORNERS) eq "fast"} {
   set target_ps 2.0
   set slower {SL L L R}

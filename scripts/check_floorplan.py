@@ -15,11 +15,12 @@ CHAINS = 16
 SIGNAL_LAYERS = ("M2", "M7")      # M1 carries the rails, M8 and M9 only the grid
 POWER_LAYERS = ("M8", "M9")
 
-# The floorplan script sizes the core for its utilization from the netlist it
-# floorplans. By global placement, timing-driven placement has removed the
-# synthesis buffers and one buffer has been added at every switching port, and
-# the core was rounded down to whole rows and sites. A placed figure more than
-# 2 points away means the core was not sized from this netlist.
+# The floorplan script freezes the core at the size that its utilization gives
+# for the netlist of run full-1. By global placement, timing-driven placement
+# has removed the synthesis buffers and one buffer has been added at every
+# switching port, and the core lies on whole rows and sites. A placed figure
+# more than 2 points away means the netlist differs from the one the core was
+# sized for.
 UTILIZATION_TOLERANCE_PCT = 2.0
 
 PIN_SIDES = [

@@ -11,8 +11,8 @@ from clock_report import flow_libraries
 # A port's slack from its model at the top may fall short of flat timing by at
 # most PESSIMISM_PS and may exceed it by at most OPTIMISM_PS. The models' setup
 # and hold arcs are exact, and their clock-to-output tables are read between
-# two loads at the constraints' 5 fF, which moved full-8's ports by 1.0 ps at
-# most.
+# two loads at the constraints' 5 fF, which moves a port by at most 1.0 ps
+# (run full-8).
 PESSIMISM_PS = 2.0
 OPTIMISM_PS = 2.0
 

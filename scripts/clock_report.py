@@ -27,8 +27,8 @@ set ::clock_tree_built 1
 
 # The SPEF is read ahead of the SDC, so that the helper picks each interface's
 # reference register on the extracted wires, as sign-off and the hand-off SDC
-# do. Picked without wires, the clk_core reference of full-8 sat 15 ps ahead of
-# the mean at SS and took the hold of clk_div_sync from 15.9 to 1.0 ps.
+# do. A reference picked without wires can sit 15 ps ahead of the mean at SS,
+# which misreads the hold of clk_div_sync by about as much (run full-8).
 set spef "{SPEF}"
 if {$spef ne ""} {
   read_spef $spef

@@ -4,13 +4,12 @@ read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 
 # CLOCK GATES IN SHIFT MODE
+# In a shift-mode session each gate's test enable leaves its net, so that the
+# clock passes the gate as it does at sign-off. The database is not written.
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
 # and the shift-mode SDC holds scan_en, so the registers behind the cycle
-# generators' clock gates would go untimed here. Sign-off times them (in run
-# full-6 this report read 6.0 ps of hold at FF in shift mode against
-# sign-off's 4.4 ps). In a shift-mode session each gate's test enable leaves
-# its net, so the clock passes the gate as it does at sign-off; the database
-# is not written.
+# generators' clock gates would go untimed here while sign-off times them
+# (without this, 6.0 ps of hold at FF against sign-off's 4.4 ps, run full-6).
 if {$::env(MODE) eq "shift"} {
   set freed 0
   foreach inst [[ord::get_db_block] getInsts] {

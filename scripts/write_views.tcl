@@ -34,7 +34,7 @@ if {$view eq "sdc"} {
 
 # TIMING MODEL OF ONE CORNER
 # Only this corner's cells are loaded, since with both loaded the fast model
-# took the slow clock-to-output. The clock port's driving cell is left out
+# takes the slow clock-to-output. The clock port's driving cell is left out
 # because write_timing_model would add its delay to every arc.
 if {$view eq "liberty"} {
   set handle [open $::env(SDC_FILE)]

@@ -37,13 +37,13 @@ def test_full8_models_pass(tmp_path):
 
 
 def test_release_1_1_models_fail(tmp_path):
-    # Release 1.1 had one model a corner, with arcs only for the clk_core ports.
+    # Release 1.1 gives one model a corner, with arcs only for the clk_core ports.
     model = CASE / "release11_slow.lib.gz"
     code, output = run_check(tmp_path, model, model)
     assert code == 1
     assert "MISS slow ahb_hrdata[0] setup: no arc in the model" in output
     # Its clk_core ports read up to tens of ps better than flat timing, since
-    # write_timing_model left the derates out.
+    # write_timing_model leaves the derates out.
     assert re.search(r"codec_tx_data\s+hold\s+64\s+[\d.]+\s+[\d.]+\s+\+[1-9]", output)
     assert output.rstrip().endswith("FAIL")
 

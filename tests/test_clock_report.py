@@ -62,7 +62,7 @@ def test_late_sink_fails_with_mean_inside(tmp_path):
 
 
 def test_slack_without_path_fails(tmp_path):
-    # The form that full-8's report printed: a figure and no path.
+    # A figure and no path, the form of run full-8's report.
     code, output = run_report(tmp_path / "pathless", session_log(case="slack_without_path.log"))
     assert code == 1
     assert "FAIL: cannot parse 'SLACK clk_core clk_core min 1.01491'" in output

@@ -120,15 +120,14 @@ proc fail_on_unconnected_supplies {} {
 }
 
 # CLOCK GATES IN SHIFT MODE
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# so with the scan enable held the registers behind the clock gates go
-# untimed, and the mean arrival that the port budgets count from leaves them
-# out. Sign-off times them: on run full-5 the PHY inputs into the cycle
-# generators' port registers missed hold in shift mode at FF by up to 9.3 ps,
-# unseen here. In a shift-mode session each gate's test enable leaves the scan
-# enable's net while the constraints are read and the repair runs, so the
-# clock passes the gate as it does at sign-off. The pins are joined again
-# before the database is written.
+# In a shift-mode session each gate's test enable leaves the scan enable's net
+# while the constraints are read and the repair runs, so that the clock passes
+# the gate as it does at sign-off. OpenSTA passes no clock edge through an ICG
+# whose test enable is held at 1, which would leave the registers behind the
+# gates untimed and out of the mean arrival that the port budgets count from,
+# while sign-off times them (hold misses of up to 9.3 ps at FF from the PHY
+# inputs into the cycle generators' port registers, run full-5). The pins are
+# joined again before the database is written.
 proc free_gate_test_enables {} {
   set freed {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,8 +1,8 @@
 # CLOCK ROOT CELLS
 # The divided clocks start behind a divider flop and a scan mux, so those
 # cells and the clock gates of the divided trees are moved to SLVT. clk_core's
-# own mux is SLVT as well. Its latest sinks are no longer padded and land
-# within a few ps of the top of its window (run full-4, 364 ps routed).
+# own mux starts in SLVT as well, and the tree script's root padding moves it
+# to a slower flavor where clk_core's latest sink would end short of its aim.
 proc swap_flavor {inst flavor} {
   set master [$inst getMaster]
   regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "_ASAP7_75t_$flavor" name

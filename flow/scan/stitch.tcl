@@ -217,7 +217,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Port buffers
-  # Port buffering ran before the chains existed, so each scan port gets its
+  # Port buffering runs before the chains exist, so each scan port gets its
   # buffer here, placed at the pin for legalization to settle.
   regexp {_ASAP7_75t_\w+$} [[[lindex $run end] getMaster] getName] vt
   set buffer_master [$::scan_db findMaster BUFx2$vt]

@@ -3,7 +3,7 @@ set ::scan_db [ord::get_db]
 
 # HIERARCHY OF THE LEFT-OUT WRAPPERS
 # The netlist is flat, so the wrappers are found by the instance names that
-# the RTL gives them. The floorplan stage no longer sees VERILOG_FILES, so the
+# the RTL gives them. The floorplan stage does not see VERILOG_FILES, so the
 # sources are read from the checkout that holds this script.
 set ::scan_separator .
 if {[info exists ::env(SYNTH_HIER_SEPARATOR)] && $::env(SYNTH_HIER_SEPARATOR) ne ""} {

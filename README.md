@@ -26,10 +26,10 @@ The head of main is signed off by run full-12 (runs/full_12.rst). `make
 signoff SIGNOFF_ARGS=--record` gives SIGNOFF PASS with 28 checks, the lock
 among them (frozen, antenna, rebuilt, levels, faults and record have nothing
 to judge), and all eight of the project's own checks pass. Full-12 took run
-full-11's databases up to global route, whose flow inputs differ from the
-head's only in the form of the crossing query's result, and ran the later
-stages at commits 27b5c34 and 114edc9. The picture above and the targets
-below are of full-12. It is not a release: `signoff run --release` was not
+full-11's databases up to global route and ran the later stages at commits
+27b5c34 and 114edc9. The flow inputs of its stages differ from the head's
+only in comments, and up to global route also in the form of the crossing
+query's result. The picture above and the targets below are of full-12. It is not a release: `signoff run --release` was not
 run on it, and the Jihlava-NFC integration notes describe release 1.2.
 
 **RTL.** Five behaviours differ from release 1.2. Each change is listed with
