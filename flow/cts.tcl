@@ -362,8 +362,8 @@ proc pad_root {mux clock statistic target {short 5}} {
 # clock gate that drives only sinks is delayed at its clock input. Sinks hung
 # on a buffer that also drives the tree get a chain of their own.
 #
-# The windows follow the crossing budget of the plan's clock tree section.
-# clk_core registers that exchange data with a divided clock are held within
+# The windows split the 80 ps crossing budget between the gap and the two
+# clocks' spreads. clk_core registers that exchange data with a divided clock are held within
 # 12 ps of clk_core's latest sink, the rest of clk_core within 30 ps and each
 # divided clock within 20 ps. The latest sink is taken once, before any
 # chain, and no chain may put a group more than 5 ps past it, because chains

@@ -20,15 +20,14 @@
 # The changed nets lose their wires here and are routed with the rest of the
 # design in the ECO's shift step (see flow/eco.tcl).
 
-# Insertion windows at SS in ps, from the plan's clock tree section (the same
-# as scripts/clock_report.py).
+# Insertion windows at SS in ps, the same as scripts/clock_report.py's.
 set windows {clk_core {300 350} clk_h {360 420} clk_q {360 420}}
 # A leaf is trimmed once its latest sink comes within 3 ps of its window's
 # end, since the figures of this session match the routed clock report's
 # within 1 ps (run full-6). It then aims 10 ps inside, since removing a chain
 # buffer changes the route of the net above it. clk_core's crossing registers
-# are meant to sit at the late end of its window (the plan's clock tree
-# section), so nothing short of the trigger moves.
+# are meant to sit at the late end of its window, so nothing short of the
+# trigger moves.
 set trigger_ps 3
 set margin_ps 10
 # The clocks check allows 60 ps at TT, and this session reads a slow pin a
