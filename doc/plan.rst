@@ -947,7 +947,9 @@ run                   checks
                       (+then=reset_busy) no command word to a chip enable
                       whose rb_n is low after each reset
 +test=directed        each operation alone, completion delay of page reads,
-                      then (+then=read_bound) the record's 5 clk_h bound with
+                      invalid opcodes, one of them decoded while the erase
+                      before it is still on the NAND bus, then
+                      (+then=read_bound) the record's 5 clk_h bound with
                       slow write responses and with two channels
 +test=errors          CRC mismatch, uncorrectable codeword, AXI error responses,
                       two pending host read errors on one channel, descriptor

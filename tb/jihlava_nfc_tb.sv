@@ -1120,6 +1120,29 @@ module jihlava_nfc_tb;
     firmware.ring(3);
     firmware.wait_settled(3, 10000.0);
     firmware.check_quiet(3);
+
+    // an invalid opcode decoded while the erase before it is still on the NAND bus waits for that erase's record,
+    // then gets its CODE 7 record and halts the channel
+    firmware.start_channel(3, 2'b10, 1'b0);
+    set_phy(3, 1'b0, 1'b0, 0, 2000);
+    sb.add(3, OPCODE_ERASE, 2, make_row(44, 7, 0), 1'b0, id);
+    sb.add(3, 9, 1, make_row(44, 8, 0), 1'b0, id);
+    sb.add(3, OPCODE_ERASE, 3, make_row(44, 9, 0), 1'b0, id);
+    fetches = memory.fetch_count[3];
+    firmware.ring(3);
+    for (int cycle = 0; memory.fetch_count[3] < fetches + 2; cycle++) begin
+      if (cycle == 5000) fail("the invalid opcode behind the erase was not fetched");
+      fabric_cycles(1);
+    end
+    fabric_cycles(200);
+    if (phy_pending(3) == 0) fail("the erase left the NAND bus before the invalid opcode behind it was decoded");
+    firmware.wait_irq(3, 30000.0);
+    fabric_cycles(1000);
+    firmware.wait_settled(3, 10000.0);
+    firmware.check_quiet(3);
+    expect_halt(3, CODE_INVALID);
+    firmware.clear_interrupts(3);
+    set_phy(3, 1'b0, 1'b0, 0, 0);
   endtask
 
   task automatic test_directed();
