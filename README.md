@@ -29,7 +29,12 @@ to judge), and all eight of the project's own checks pass. Full-12 took run
 full-11's databases up to global route and ran the later stages at commits
 27b5c34 and 114edc9. The flow inputs of its stages differ from the head's
 only in comments, and up to global route also in the form of the crossing
-query's result. The picture above and the targets below are of full-12. It is not a release: `signoff run --release` was not
+query's result. The bench at the head has one case that full-12's sign-off
+did not run: in `+test=directed`, an invalid opcode decoded while the erase
+before it is still on the NAND bus. Sign-off's design, bench, coverage and
+mutants checks pass at the head with the figures below; its gate-level
+simulation has not run the case, because full-12's final netlist was not
+kept. The picture above and the targets below are of full-12. It is not a release: `signoff run --release` was not
 run on it, and the Jihlava-NFC integration notes describe release 1.2.
 
 **RTL.** Five behaviours differ from release 1.2. Each change is listed with
